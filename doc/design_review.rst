@@ -1,0 +1,157 @@
+VCATRX design review
+====================
+
+Before design work began, the plan was reviewed by engineers who had no part in
+it and read only the requirements and the plan. They worked concrete cases
+through it, in ordinary operation, at limits and mode changes, and against the
+budgets, and reported only faults they could show. Every finding was fixed in
+the plan or settled in the VCATRX specification, and each is covered by a
+testbench run (``+test=NAME``) or a timing run.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The read side runs 3.85% faster than the line and catches up with the
+       slowest member. A refill then reads a word that is written only about
+       21 cycles later, gets the bytes of the previous pass and fails FCS.
+     - serious
+     - A word counts only once its SRAM write is done. Column *c* is read only
+       when every member has committed word *c* / 4 + ``STAGE_DEPTH``.
+     - caught_up at ``STAGE_DEPTH`` 1, 2 and 3
+   * - R2
+     - At alignment no word has been used up, so no refill starts, and the
+       first requests find empty staging.
+     - serious
+     - The group starts on a word boundary, loads ``STAGE_DEPTH`` words of
+       every member in LOAD, runs only when every partition is ready, and
+       clears staging at every stop.
+     - first packet after each alignment, checked in every run
+   * - R3
+     - A line or core reset alone moves one Gray pointer of the line FIFO by
+       several bits at once. The other side reads stale entries, and stale J1
+       and C1 flags reach locked members.
+     - serious
+     - Each side of the FIFO is cleared synchronously by the other domain's
+       synchronized reset, and the members restart in HUNT.
+     - line_reset, core_reset
+   * - R4
+     - A reg reset during a partition read lets the old acknowledge complete
+       the next write, which is lost. A core reset with the acknowledge high
+       performs an access twice.
+     - serious
+     - Both sides of the handshake clear on the other's synchronized reset,
+       no request is raised until the core side is out of reset and idle, and
+       an access interrupted by a core reset is repeated once after it.
+     - reg_reset, core_reset
+   * - R5
+     - With 48 us of delay and a 10 us stall, or with 56 us of delay, the
+       fastest member overwrites unread bytes and wrong data follow with no
+       alarm.
+     - serious
+     - Each partition reports a member whose lead reaches ``LEAD_LIMIT``. At
+       alignment the group stays stopped with the delay alarm, and in
+       RUN it stops with the overrun alarm and closes the open frame with an error.
+     - delay, stall
+   * - R6
+     - Back-to-back frames of 17 data bytes need 1.05 output beats per cycle,
+       and a buffer overruns. Frames of 1 to 6 and 18 bytes fail the same way.
+     - minor
+     - The plan's fix, a programmable minimum length, discarded valid packets
+       and was withdrawn (case S5). Beats are queued, the credit pauses the
+       scheduler, and a sustained burst ends in an overrun stop with an error.
+     - short_frames
+   * - R7
+     - Loss of multiframe in the middle of a packet leaves the output frame
+       open and joins its start to later data.
+     - minor
+     - A stop closes the open frame with ``tlast`` and ``tuser`` and clears
+       the destuffer and packer state.
+     - lom
+   * - R8
+     - At ``STAGE_DEPTH`` 3 each SRAM data pin drives 12 staging inputs
+       against the fanout limit of 8.
+     - minor
+     - At depths 2 and 3 the read data may pass a buffer or one register,
+       since a refill has a word of slack. Depth 1 keeps the direct path.
+     - placed timing, synthesis at depth 3
+   * - R9
+     - At the fast corner the SRAM inputs need up to 0.36 ns of hold plus
+       50 ps, against 0.13 to 0.17 ns of clock-to-output.
+     - minor
+     - About 0.25 ns of delay on each timed SRAM input. A_BM is constant, so
+       45 inputs per macro need it, fewer than the plan's estimate.
+     - fast-corner hold at sign-off
+   * - R10
+     - The byte select spans up to 1.9 mm each way between the north edge and
+       the macros, about 5.3 ns at the slow corner.
+     - minor
+     - None needed, because it fits the period. The request is decoded at the
+       north edge and the per-macro selects sit at the macros.
+     - placed timing
+
+Findings on the corrected plan
+------------------------------
+
+The corrected plan was reviewed in the same way, and five more cases followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - What the design does
+     - Covered by
+   * - S1
+     - A reset of one domain clears live logic of another domain
+       asynchronously, because a reset synchronizer times only the release.
+     - serious
+     - Only a domain's own reset clears its flops asynchronously. Another
+       domain's reset arrives through a two-flop synchronizer and acts as a
+       synchronous clear, on both sides of the line FIFO and of the register
+       handshake.
+     - line_reset, core_reset, reg_reset
+   * - S2
+     - With positions modulo 16,384, a member seven frames (16,380 bytes) late
+       seems to lead by 4 bytes and is read from the wrong pass.
+     - serious
+     - Positions are full 24-bit values modulo 9,584,640 (4,096 frames). A
+       member outside the window of +-4,096 bytes raises the delay alarm, and
+       the group stays stopped.
+     - delay
+   * - S3
+     - The first load after a stop can read words of the previous pass and
+       replay old packets that still carry a good FCS.
+     - serious
+     - The scheduler enters LOAD only when every member has committed the
+       loaded words in the current pass (``stat_commit_min`` >=
+       ``STAGE_DEPTH`` relative to the start word).
+     - stall
+   * - S4
+     - The group starts at data that a fast member, locked after the others,
+       never stored.
+     - serious
+     - Each member records its start word, the first word boundary after its
+       lock. The group starts at the latest start word or at the slowest
+       member's next word, whichever is later.
+     - presets
+   * - S5
+     - The minimum-length rule of R6 silently discards valid short POS
+       packets.
+     - serious
+     - No length discard for a frame with at least one data byte and an FCS.
+       Runts are frames of 1 to 4 bytes. Sustained back-to-back frames of 1 to
+       6 or 17 to 18 data bytes end in an overrun stop with an error, never in
+       a silent loss.
+     - short_frames
