@@ -1,0 +1,68 @@
+include = "signoff/vcatrx.limits.toml"
+design = "designs/vcatrx.json"
+
+[vars]
+layout = "build/pnr/vcatrx"
+line_views = "build/pnr/vcatrx_line"
+
+[files]
+synth = "build/synth/vcatrx/vcatrx.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "vcatrx_line"
+lef = "$line_views/vcatrx_line.lef"
+gds = "$line_views/final.gds"
+lib = { slow = "$line_views/vcatrx_line_slow_1p08V_125C.lib", typical = "$line_views/vcatrx_line_typ_1p20V_25C.lib", fast = "$line_views/vcatrx_line_fast_1p32V_m40C.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vcatrx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vcatrx_shift.sdc"]
+
+# Scan outputs in functional mode, before the false path that scan insertion brings.
+[[timing.port]]
+name = "scan_out"
+modes = ["func"]
+output_ns = [0.0, 4.8]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level", "u_reg_port.ack_level", "u_reg_hub.irq_level"]
+reason = "request and acknowledge levels of the register handshake, and the alarm interrupt level, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stages", "u_reg_reset_sync.stages"]
+modes = ["func"]
+reason = "each side of the register handshake learns through a two-flop synchronizer that the other side is out of reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.write_in", "u_reg_port.address_in", "u_reg_port.wdata_in", "u_reg_port.core_rdata"]
+reason = "access words held while the synchronized request or acknowledge level that qualifies them is up"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset is released through a two-flop reset synchronizer in every domain that uses it"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives every reset pin directly"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the two chains of the top stitched after placement"

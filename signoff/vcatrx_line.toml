@@ -1,0 +1,81 @@
+include = "signoff/vcatrx_line.limits.toml"
+design = "designs/vcatrx_line.json"
+
+[vars]
+layout = "build/pnr/vcatrx_line"
+
+[files]
+synth = "build/synth/vcatrx_line/vcatrx_line.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vcatrx_line_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vcatrx_line_shift.sdc"]
+
+# Port budgets of the partition, derived from the top's in the functional constraints.
+[[timing.port]]
+name = "drop*"
+modes = ["func"]
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["req_valid", "req_cmd", "req_column", "req_sq", "cfg_valid", "cfg_write", "cfg_addr", "cfg_wdata"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["rd_valid", "rd_data", "rd_mask", "stat_*", "cfg_ack", "cfg_rdata", "scan_out"]
+modes = ["func"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 10.0
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.write_gray", "u_capture.u_request_sync.q"]
+reason = "the line FIFO's Gray-coded write pointer and the line side's ready level, each into a two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.core_request"]
+reason = "the core side's request level, which starts and stops the line FIFO, into a two-flop synchronizer on line_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.entries"]
+reason = "FIFO words, read only where the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "line_rst_n"]
+modes = ["func"]
+reason = "each reset is released through a two-flop reset synchronizer in every domain that uses it"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "line_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives every reset pin directly"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the two chains stitched after placement"
