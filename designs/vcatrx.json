@@ -1,30 +1,84 @@
 {
   "top": "vcatrx",
-  "files": ["rtl/common/*.sv", "rtl/ihp/*.sv", "rtl/line/*.sv", "rtl/top/*.sv"],
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/ihp/*.sv",
+    "rtl/line/*.sv",
+    "rtl/top/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 9.645, "target_ns": 9.645},
-    {"port": "line_clk", "period_ns": 12.86, "target_ns": 12.86},
-    {"port": "reg_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 9.645,
+      "target_ns": 9.645
+    },
+    {
+      "port": "line_clk",
+      "period_ns": 12.86,
+      "target_ns": 12.86
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "line_rst_n", "active": "low", "sync": false},
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "line_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "vcatrx_tb",
-    "files": ["tb/vcatrx_tb_pkg.sv", "tb/vcatrx_tb.sv"],
+    "files": [
+      "tb/vcatrx_tb_pkg.sv",
+      "tb/vcatrx_tb_if.sv",
+      "tb/vcatrx_test_pkg.sv",
+      "tb/vcatrx_tb.sv"
+    ],
     "inc": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=caught_up", "+test=line_reset", "+test=core_reset", "+test=reg_reset", "+test=lom",
-                 "+test=sq_fault", "+test=delay", "+test=stall", "+test=hdlc", "+test=short_frames", "+test=presets"]
+    "plusargs": [
+      "+test=workload",
+      "+test=caught_up",
+      "+test=core_reset",
+      "+test=lom_sq",
+      "+test=delay",
+      "+test=hdlc"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/vcatrx_tb_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_1024x32_c2_bm_bist", "vcatrx_line"],
+  "macros": [
+    "RM_IHPSG13_1P_1024x32_c2_bm_bist",
+    "vcatrx_line"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": null, "sdc": ["constraints/vcatrx_func.sdc"]},
-  "goal": {"figure": "bench_destuffer_bytes_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/vcatrx_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_destuffer_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

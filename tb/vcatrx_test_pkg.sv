@@ -1,0 +1,721 @@
+`timescale 1ns/1ps
+
+package vcatrx_test_pkg;
+  import vcatrx_tb_pkg::*;
+
+  // top registers
+  localparam bit [15:0] ID = 16'h0000;
+  localparam bit [15:0] CONTROL = 16'h0004;
+  localparam bit [15:0] STATUS = 16'h0008;
+  localparam bit [15:0] ALARM = 16'h000C;
+  localparam bit [15:0] IRQ_ENABLE = 16'h0010;
+  localparam bit [15:0] MAX_FRAME = 16'h0014;
+  localparam bit [15:0] FRAMES_GOOD = 16'h0020;
+  localparam bit [15:0] FRAMES_FCS_ERROR = 16'h0024;
+  localparam bit [15:0] FRAMES_ABORTED = 16'h0028;
+  localparam bit [15:0] FRAMES_RUNT = 16'h002C;
+  localparam bit [15:0] FRAMES_OVERSIZE = 16'h0030;
+  localparam bit [15:0] GROUP_STOPS = 16'h0034;
+
+  // member registers
+  localparam bit [15:0] MEMBER_STATUS = 16'h0;
+  localparam bit [15:0] MEMBER_ALARM = 16'h4;
+  localparam bit [15:0] PRESET = 16'h8;
+  localparam bit [15:0] POSITION = 16'hC;
+
+  localparam bit [31:0] ALARM_LOM = 32'h01;
+  localparam bit [31:0] ALARM_SQ = 32'h02;
+  localparam bit [31:0] ALARM_DELAY = 32'h04;
+  localparam bit [31:0] ALARM_OVERRUN = 32'h08;
+  localparam bit [31:0] ALARM_STOP = 32'h10;
+
+  localparam int IDLE = 0;
+  localparam int ALIGN = 1;
+  localparam int RUN = 3;
+
+  class vcatrx_test;
+    virtual vcatrx_tb_if bus;
+    group_stream stream;
+    line_stimulus stimulus;
+    scoreboard board;
+    bit [31:0] rng = 32'h5EED_0001;
+    int errors = 0;
+    int stage_depth = 0;
+    int access_limit = 16;
+
+    function new(virtual vcatrx_tb_if bus);
+      this.bus = bus;
+    endfunction
+
+    function void fail(string text);
+      errors++;
+      if (errors <= 20) $display("BENCH FAIL %0t ns: %s", $realtime, text);
+    endfunction
+
+    function int unsigned random_value(int unsigned range);
+      rng = xorshift(rng);
+      return rng % range;
+    endfunction
+
+    // register master
+    task reg_access(input bit write, input bit [15:0] address, input bit [31:0] data, output bit [31:0] result);
+      int waited = 0;
+      int rises = bus.ack_rises;
+      @(posedge bus.reg_clk);
+      bus.reg_req <= 1;
+      bus.reg_we <= write;
+      bus.reg_addr <= address;
+      bus.reg_wdata <= data;
+      do begin
+        @(posedge bus.reg_clk);
+        waited++;
+      end while (bus.reg_ack !== 1'b1 && waited < 20000);
+      if (bus.reg_ack !== 1'b1) fail($sformatf("no reg_ack for the access to %04x", address));
+      else if (waited > access_limit + 1) fail($sformatf("reg_ack after %0d cycles for the access to %04x", waited, address));
+      result = bus.reg_rdata;
+      if (write && result != 0) fail($sformatf("reg_rdata %08x on a write ack", result));
+      bus.reg_req <= 0;
+      waited = 0;
+      do begin
+        @(posedge bus.reg_clk);
+        waited++;
+      end while (bus.reg_ack !== 1'b0 && waited < 100);
+      if (bus.reg_ack !== 1'b0) fail($sformatf("reg_ack stays high after the access to %04x", address));
+      else if (waited > 9) fail($sformatf("reg_ack fell %0d cycles after reg_req", waited));
+      if (bus.ack_rises != rises + 1) fail($sformatf("access to %04x acknowledged %0d times", address, bus.ack_rises - rises));
+    endtask
+
+    task reg_write(input bit [15:0] address, input bit [31:0] data);
+      bit [31:0] result;
+      reg_access(1, address, data, result);
+    endtask
+
+    task reg_read(input bit [15:0] address, output bit [31:0] data);
+      reg_access(0, address, 0, data);
+    endtask
+
+    task reg_expect(input bit [15:0] address, input bit [31:0] mask, input bit [31:0] value, input string name);
+      bit [31:0] data;
+      reg_read(address, data);
+      if ((data & mask) != (value & mask)) fail($sformatf("%s reads %08x, expected %08x under mask %08x", name, data, value, mask));
+    endtask
+
+    function bit [15:0] member_address(int m, bit [15:0] offset);
+      return 16'h1000 + 16'h400 * (m / 16) + 16'h10 * (m % 16) + offset;
+    endfunction
+
+    function bit [15:0] line_alarm_address(int n);
+      return 16'h1000 + 16'h400 * n + 16'h100;
+    endfunction
+
+    task wait_us(real time_us);
+      #(time_us * 1000.0);
+    endtask
+
+    // poll STATUS until the group state matches
+    task wait_state(int state, real limit_us, string reason);
+      bit [31:0] data;
+      realtime deadline = $realtime + limit_us * 1000.0;
+      forever begin
+        reg_read(STATUS, data);
+        if (data[1:0] == state) return;
+        if ($realtime > deadline) begin
+          fail($sformatf("group state %0d, not %0d, %0.0f us after %s", data[1:0], state, limit_us, reason));
+          return;
+        end
+        wait_us(2.0);
+      end
+    endtask
+
+    task wait_alarm(bit [31:0] bits, real limit_us, string reason);
+      bit [31:0] data;
+      realtime deadline = $realtime + limit_us * 1000.0;
+      forever begin
+        reg_read(ALARM, data);
+        if ((data & bits) == bits) return;
+        if ($realtime > deadline) begin
+          fail($sformatf("ALARM %08x without bits %08x, %0.0f us after %s", data, bits, limit_us, reason));
+          return;
+        end
+        wait_us(2.0);
+      end
+    endtask
+
+    task wait_frames(int count, real limit_us, string reason);
+      int target = board.frames + count;
+      realtime deadline = $realtime + limit_us * 1000.0;
+      while (board.frames < target && $realtime < deadline) @(posedge bus.core_clk);
+      if (board.frames < target) fail($sformatf("%0d of %0d frames delivered %0.0f us after %s", board.frames - target + count, count, limit_us, reason));
+    endtask
+
+    task check_irq(bit value, string reason);
+      repeat (6) @(posedge bus.reg_clk);
+      if (bus.reg_irq !== value) fail($sformatf("reg_irq is %b, expected %b, %s", bus.reg_irq, value, reason));
+    endtask
+
+    // presets
+    task preset_member(int m, int mfi, int sq);
+      reg_write(member_address(m, PRESET), 32'h8000_0000 | ((sq & 8'hFF) << 12) | (mfi & 12'hFFF));
+    endtask
+
+    task preset_members(int members[$], int mfi_error = 0, real limit_us = 300.0);
+      realtime deadline = $realtime + limit_us * 1000.0;
+      while (members.size() != 0) begin
+        int chosen = -1;
+        int mfi = -1;
+        foreach (members[i]) begin
+          mfi = stimulus.preset_mfi(members[i]);
+          if (mfi >= 0) begin
+            chosen = i;
+            break;
+          end
+        end
+        if (chosen < 0) begin
+          if ($realtime > deadline) begin
+            fail($sformatf("%0d members found no preset window", members.size()));
+            return;
+          end
+          @(posedge bus.reg_clk);
+          continue;
+        end
+        preset_member(members[chosen], mfi + mfi_error, stimulus.h4_sq[members[chosen]]);
+        members.delete(chosen);
+      end
+    endtask
+
+    task preset_all();
+      int members[$];
+      for (int m = 0; m < MEMBERS; m++) members.push_back(m);
+      preset_members(members);
+    endtask
+
+    task start_group();
+      preset_all();
+      reg_write(CONTROL, 1);
+      wait_state(RUN, 300.0, "the presets");
+    endtask
+
+    // resets
+    task release_line_reset();
+      bus.line_rst_n = 1;
+      stimulus.mark_reset();
+    endtask
+
+    task release_core_reset();
+      bus.core_rst_n = 1;
+      stimulus.mark_reset();
+    endtask
+
+    // wait for a point shortly before the frame start of the drop buses, so that a reset ends
+    // a few microseconds before the drop_c1 that the receiver needs after it
+    task wait_before_frame_start(int cycles_before);
+      while ((stimulus.cycle + stimulus.phase_shift[0]) % LINE_CYCLES_PER_FRAME != LINE_CYCLES_PER_FRAME - cycles_before)
+        @(posedge bus.line_clk);
+    endtask
+
+    task start_up();
+      bit [31:0] data;
+      bus.stimulus_on = 1;
+      #(101.3);
+      release_line_reset();
+      #(43.1);
+      bus.reg_rst_n = 1;
+      #(67.7);
+      release_core_reset();
+      repeat (4) @(posedge bus.reg_clk);
+      reg_expect(ID, 32'hFFFF_FFFF, 32'h5643_0001, "ID");
+      reg_read(STATUS, data);
+      stage_depth = data[11:8];
+      $display("STAGE_DEPTH %0d", stage_depth);
+      if (stage_depth < 1 || stage_depth > 3) fail($sformatf("STATUS reports STAGE_DEPTH %0d", stage_depth));
+      reg_expect(MAX_FRAME, 32'hFFFF, 1600, "MAX_FRAME after reset");
+      reg_expect(ALARM, 32'h1F, 0, "ALARM after reset");
+    endtask
+
+    // group stream, members and drop bus phases
+    int fast_member;
+    int slow_member;
+
+    task configure(int seed, int spread = DELAY_48US);
+      int order[MEMBERS];
+      int slow;
+      int fast;
+      longint f;
+      int k;
+      rng = xorshift(32'h5EED_0000 + seed * 32'h9E37_79B9);
+      stream = new(seed);
+      stimulus = new(stream);
+      board = new(stream.model);
+      board.stream = stream;
+      for (int m = 0; m < MEMBERS; m++) order[m] = m;
+      for (int m = MEMBERS - 1; m > 0; m--) begin
+        int other = random_value(m + 1);
+        int value = order[m];
+        order[m] = order[other];
+        order[other] = value;
+      end
+      for (int m = 0; m < MEMBERS; m++) stimulus.set_sq(m, order[m]);
+      for (int n = 0; n < 4; n++) stimulus.phase_shift[n] = LINE_CYCLES_PER_FRAME - 150 - 40 * n - random_value(40);
+      for (int m = 0; m < MEMBERS; m++) stimulus.delay[m] = random_value(spread + 1);
+      fast = random_value(MEMBERS);
+      slow = (fast / 16) * 16 + (fast + 1 + random_value(15)) % 16;
+      stimulus.delay[fast] = 0;
+      stimulus.delay[slow] = spread;
+      fast_member = fast;
+      slow_member = slow;
+      stimulus.update_offsets();
+      stimulus.mfi0 = random_value(MFI_MODULUS);
+      // first j1 of the fastest member soon after the first frame start
+      stimulus.cycle = 600;
+      stimulus.member_phase(fast, f, k);
+      stimulus.g_shift = floor_mod(VC4_BYTES - 30 - k, VC4_BYTES);
+      stimulus.cycle = 0;
+      $display("configuration: seed %0d, fastest member %0d, slowest member %0d (%0d slots behind)", seed, fast, slow, spread);
+    endtask
+
+    // counters against the delivered frames, read with the output idle
+    task stop_and_count(int stops, int runts_low = -1, int runts_high = -1);
+      bit [31:0] data;
+      board.open_resync();
+      reg_write(CONTROL, 0);
+      wait_us(5.0);
+      reg_expect(FRAMES_GOOD, 32'hFFFF_FFFF, board.delivered[GOOD], "FRAMES_GOOD");
+      reg_expect(FRAMES_FCS_ERROR, 32'hFFFF_FFFF, board.delivered[FCS_ERROR], "FRAMES_FCS_ERROR");
+      reg_expect(FRAMES_ABORTED, 32'hFFFF_FFFF, board.delivered[ABORT], "FRAMES_ABORTED");
+      reg_expect(FRAMES_OVERSIZE, 32'hFFFF_FFFF, board.delivered[OVERSIZE], "FRAMES_OVERSIZE");
+      reg_expect(GROUP_STOPS, 32'hFFFF_FFFF, stops, "GROUP_STOPS");
+      reg_read(FRAMES_RUNT, data);
+      if (runts_low >= 0 && (data < runts_low || data > runts_high))
+        fail($sformatf("FRAMES_RUNT %0d outside %0d to %0d", data, runts_low, runts_high));
+      if (runts_low < 0 && data != 0) fail($sformatf("FRAMES_RUNT %0d without runts sent", data));
+      reg_write(FRAMES_GOOD, 0);
+      reg_expect(FRAMES_GOOD, 32'hFFFF_FFFF, 0, "FRAMES_GOOD after a clearing write");
+    endtask
+
+    task clear_member_alarms();
+      bit [31:0] data;
+      for (int n = 0; n < 4; n++) begin
+        reg_read(line_alarm_address(n), data);
+        for (int m = 0; m < 16; m++) if (data[m]) reg_write(member_address(16 * n + m, MEMBER_ALARM), 1);
+      end
+    endtask
+
+    task check_member_status(int m);
+      bit [31:0] data;
+      longint f;
+      longint expected;
+      longint difference;
+      int k;
+      int mfi;
+      reg_read(member_address(m, MEMBER_STATUS), data);
+      stimulus.member_phase(m, f, k);
+      mfi = stimulus.mfi_of(m, (k > H4_INDEX + 40) ? f : f - 1);
+      if (!data[0] || data[23:16] != stimulus.sq[m] || (k > H4_INDEX - 10 && k < H4_INDEX + 40) == 0 && data[15:4] != mfi)
+        fail($sformatf("MEMBER_STATUS of member %0d reads %08x, expected locked, SQ %0d, MFI %0d", m, data, stimulus.sq[m], mfi));
+
+      // the write position trails the drop bus by the line fifo and the word assembly
+      reg_read(member_address(m, POSITION), data);
+      expected = floor_mod(longint'(stimulus.mfi0) * PAYLOAD_BYTES + stimulus.posrel_sent[m] + 1, POSITION_MODULUS);
+      difference = floor_mod(expected - data[23:0] + POSITION_MODULUS / 2, POSITION_MODULUS) - POSITION_MODULUS / 2;
+      if (difference < 0 || difference > 12)
+        fail($sformatf("POSITION of member %0d reads %0d, the drop bus is at %0d", m, data[23:0], expected));
+    endtask
+
+    // measured over a backlogged window: group bytes taken from the stream per core cycle, as the
+    // slope of a least-squares line through the frame ends, which evens out the output queue's jitter
+    task measure_rate(int window);
+      longint cycle_sum = 0;
+      longint index_sum = 0;
+      real cycle_mean;
+      real index_mean;
+      real covariance = 0;
+      real variance = 0;
+      real figure;
+      int points;
+      bus.end_cycles.delete();
+      bus.end_indices.delete();
+      bus.measuring = 1;
+      $display("backlog %0d group bytes at the start of the window", stimulus.group_bytes_sent() - board.last_end_index);
+      repeat (window) @(posedge bus.core_clk);
+      bus.measuring = 0;
+      $display("backlog %0d group bytes at the end of the window", stimulus.group_bytes_sent() - board.last_end_index);
+      points = bus.end_cycles.size();
+      if (points < 20) begin
+        fail($sformatf("only %0d frame ends in the measurement window", points));
+        return;
+      end
+      foreach (bus.end_cycles[i]) begin
+        cycle_sum += bus.end_cycles[i];
+        index_sum += bus.end_indices[i];
+      end
+      cycle_mean = real'(cycle_sum) / points;
+      index_mean = real'(index_sum) / points;
+      foreach (bus.end_cycles[i]) begin
+        covariance += (bus.end_cycles[i] - cycle_mean) * (bus.end_indices[i] - index_mean);
+        variance += (bus.end_cycles[i] - cycle_mean) * (bus.end_cycles[i] - cycle_mean);
+      end
+      figure = covariance / variance;
+      $display("destuffer rate %0.4f bytes per cycle from %0d frame ends over %0d cycles", figure, points,
+               bus.end_cycles[points - 1] - bus.end_cycles[0]);
+      $display("FIGURE destuffer_bytes_per_cycle %0.2f", figure);
+      if ($rtoi(figure * 100.0 + 0.5) < 1200) fail($sformatf("destuffer took %0.2f bytes per cycle, below 12", figure));
+    endtask
+
+    // vc-4 number of the member's first j1 after the first drop_c1 from the given line cycle on
+    function longint first_usable_vc4(int m, longint after = 0);
+      longint saved = stimulus.cycle;
+      longint cycle = after;
+      longint f;
+      int k;
+      while ((cycle + stimulus.phase_shift[m / 16]) % LINE_CYCLES_PER_FRAME != 0) cycle++;
+      stimulus.cycle = cycle + 8;
+      do begin
+        stimulus.member_phase(m, f, k);
+        stimulus.cycle++;
+      end while (k != 0);
+      stimulus.cycle = saved;
+      return f;
+    endfunction
+
+    task wait_for_phase(int m, int index);
+      longint f;
+      int k;
+      do begin
+        @(posedge bus.line_clk);
+        stimulus.member_phase(m, f, k);
+      end while (k != index);
+    endtask
+
+    // runs
+    task run_workload();
+      configure(1);
+      // positions wrap from 9,584,639 to 0 in the first frame after lock
+      stimulus.mfi0 = floor_mod(MFI_MODULUS - 1 - first_usable_vc4(fast_member), MFI_MODULUS);
+      start_up();
+      start_group();
+      wait_frames(20, 100.0, "the group started");
+      bus.ready_mode = 2;
+      wait_us(2.5);
+      bus.ready_mode = 0;
+      wait_us(3.0);
+      measure_rate(3000);
+      wait_frames(20, 100.0, "the backlog");
+      reg_expect(ALARM, 32'h1F, 0, "ALARM after the workload");
+      reg_expect(STATUS, 32'h33, 32'h33, "STATUS in the workload");
+      stop_and_count(1);
+    endtask
+
+    // a reg reset drops the access in flight, and traffic goes on untouched
+    task reg_reset_case();
+      @(posedge bus.reg_clk);
+      bus.reg_req <= 1;
+      bus.reg_we <= 1;
+      bus.reg_addr <= IRQ_ENABLE;
+      bus.reg_wdata <= 32'h10;
+      @(posedge bus.reg_clk);
+      #4.7;
+      bus.reg_rst_n = 0;
+      bus.reg_req = 0;
+      wait_us(0.4);
+      bus.reg_rst_n = 1;
+      @(posedge bus.reg_clk);
+      access_limit = 40;
+      reg_write(member_address(50, PRESET), 32'h0003_3777);
+      access_limit = 16;
+      reg_expect(member_address(50, PRESET), 32'hFFFF_FFFF, 32'h0003_3777, "PRESET written after the reg reset");
+      reg_write(IRQ_ENABLE, 32'h1F);
+      check_irq(0, "without alarms after the reg reset");
+    endtask
+
+    // a tready stall longer than the buffers hold ends in an overrun and a realignment
+    task stall_case();
+      board.open_resync();
+      bus.ready_mode = 2;
+      wait_alarm(ALARM_OVERRUN | ALARM_STOP, 80.0, "tready fell");
+      bus.ready_mode = 0;
+      check_irq(1, "with an overrun");
+      wait_state(RUN, 100.0, "the stall");
+      wait_frames(20, 100.0, "the stall");
+      if (board.truncated == 0) fail("no packet was closed with an error at the overrun");
+      reg_write(ALARM, 32'h1F);
+      check_irq(0, "with the alarms cleared");
+    endtask
+
+    task run_caught_up();
+      configure(2);
+      stream.good_lengths = '{40, 64, 64, 128, 256, 594, 1000, 1518};
+      plan_line_reset();
+      start_up();
+      start_group();
+      bus.ready_mode = 1;
+      wait_us(20.0);
+      reg_reset_case();
+      wait_us(20.0);
+      if (board.frames < 60) fail($sformatf("only %0d frames caught up", board.frames));
+      reg_expect(ALARM, 32'h1F, 0, "ALARM while caught up");
+      reg_expect(GROUP_STOPS, 32'hFFFF_FFFF, 0, "GROUP_STOPS while caught up");
+      stall_case();
+      line_reset_case();
+      stop_and_count(3);
+    endtask
+
+    task run_core_reset();
+      configure(4, 150);
+      bus.reset_cuts_allowed = 1;
+      start_up();
+      start_group();
+      wait_frames(20, 100.0, "the group started");
+
+      // a write that a core reset interrupts acts after the reset
+      wait_before_frame_start(1500);
+      board.open_resync();
+      access_limit = 60;
+      fork
+        reg_write(IRQ_ENABLE, 32'h15);
+        begin
+          wait (bus.reg_req === 1'b1);
+          @(posedge bus.reg_clk);
+          #3.1;
+          bus.core_rst_n = 0;
+          wait_us(0.5);
+          release_core_reset();
+        end
+      join
+      access_limit = 16;
+      reg_expect(IRQ_ENABLE, 32'h1F, 32'h15, "IRQ_ENABLE written across a core reset");
+      reg_expect(CONTROL, 32'h1, 0, "CONTROL after the core reset");
+      reg_expect(ALARM, 32'h1F, 0, "ALARM after the core reset");
+      reg_expect(GROUP_STOPS, 32'hFFFF_FFFF, 0, "GROUP_STOPS after the core reset");
+      for (int n = 0; n < 4; n++) reg_expect(line_alarm_address(n), 32'hFFFF, 0, "LINE_ALARM after the core reset");
+
+      // an access in the first cycle after a core reset
+      wait_before_frame_start(300);
+      bus.core_rst_n = 0;
+      wait_us(0.3);
+      release_core_reset();
+      @(posedge bus.reg_clk);
+      access_limit = 40;
+      reg_write(member_address(50, PRESET), 32'h000A_5C3E);
+      access_limit = 16;
+      reg_expect(member_address(50, PRESET), 32'hFFFF_FFFF, 32'h000A_5C3E, "PRESET written after the core reset");
+      reg_expect(IRQ_ENABLE, 32'h1F, 0, "IRQ_ENABLE after the second core reset");
+      board.clear_counts();
+
+      start_group();
+      wait_frames(20, 100.0, "the group restarted");
+      reg_expect(ALARM, 32'h1F, 0, "ALARM after the restart");
+      stop_and_count(1);
+    endtask
+
+    // one member falls silent mid-packet and times out, then relocks with another member's SQ,
+    // that member then gets SQ 70, and last the two SQs are set right
+    task run_lom_sq();
+      int victim;
+      int partner;
+      int victim_sq;
+      int partner_sq;
+      int frames;
+      configure(6);
+      stream.good_lengths = '{1518, 1200, 900};
+      victim = slow_member;
+      partner = fast_member;
+      start_up();
+      reg_write(IRQ_ENABLE, 32'h1F);
+      start_group();
+      wait_frames(10, 100.0, "the group started");
+
+      // the slowest member locked last, so its timeout runs from just before the group started
+      board.open_resync();
+      stimulus.silent[victim] = 1;
+      // the silent member holds the read side back, so an overrun stop comes before the LOM stop
+      wait_alarm(ALARM_LOM | ALARM_OVERRUN | ALARM_STOP, 300.0, "a member fell silent");
+      reg_expect(member_address(victim, MEMBER_ALARM), 1, 1, "MEMBER_ALARM of the silent member");
+      reg_expect(line_alarm_address(victim / 16), 32'hFFFF, 1 << (victim % 16), "LINE_ALARM of the silent member");
+      reg_expect(member_address(victim, MEMBER_STATUS), 1, 0, "MEMBER_STATUS of the silent member");
+      reg_expect(STATUS, 32'h13, 0, "STATUS after LOM");
+      reg_expect(GROUP_STOPS, 32'hFFFF_FFFF, 2, "GROUP_STOPS after LOM");
+      check_irq(1, "with LOM");
+      if (board.truncated == 0) fail("no packet was closed with an error at the loss of multiframe");
+      reg_write(member_address(victim, MEMBER_ALARM), 1);
+      reg_write(ALARM, 32'h1F);
+      reg_expect(ALARM, 32'h1F, 0, "ALARM cleared after LOM");
+      check_irq(0, "with the alarms cleared");
+
+      // relock with the partner's SQ, a duplicate
+      victim_sq = stimulus.sq[victim];
+      partner_sq = stimulus.sq[partner];
+      frames = board.frames;
+      stimulus.silent[victim] = 0;
+      stimulus.set_sq(victim, partner_sq);
+      preset_members('{victim});
+      wait_alarm(ALARM_SQ, 150.0, "a duplicate SQ");
+      reg_expect(STATUS, 32'h33, 32'h10, "STATUS with a duplicate SQ");
+      check_irq(1, "with a duplicate SQ");
+
+      // the partner takes SQ 70, out of range
+      stimulus.h4_sq[partner] = 70;
+      preset_members('{partner});
+      reg_write(ALARM, 32'h1F);
+      wait_alarm(ALARM_SQ, 150.0, "an SQ out of range");
+      reg_expect(STATUS, 32'h33, 32'h10, "STATUS with an SQ out of range");
+      if (board.frames != frames) fail("frames delivered with an SQ fault");
+
+      // the partner takes the free SQ and the group runs again
+      stimulus.set_sq(partner, victim_sq);
+      preset_members('{partner});
+      reg_write(ALARM, 32'h1F);
+      wait_state(RUN, 150.0, "the SQs were set right");
+      wait_frames(20, 100.0, "the SQs were set right");
+      reg_expect(ALARM, 32'h1F, 0, "ALARM after the SQs were set right");
+      check_irq(0, "without alarms");
+      stop_and_count(3);
+    endtask
+
+    // after a line reset in mid-traffic four members acquire from h4 alone, starting at mfi1 = 14,
+    // among them the slowest, which the fastest member leads by 48 us, and one member gets a
+    // wrong preset
+    int hunting[$];
+    int wrong;
+    longint release_cycle;
+
+    function void plan_line_reset();
+      longint first;
+      release_cycle = (LINE_CYCLES_PER_FRAME - stimulus.phase_shift[0]) + 2 * LINE_CYCLES_PER_FRAME - 320;
+      hunting = '{slow_member};
+      for (int m = 3; hunting.size() < 4; m += 19) if (m % 64 != fast_member && m % 64 != slow_member) hunting.push_back(m % 64);
+      wrong = (fast_member + 1) % MEMBERS;
+      while (wrong inside {hunting} || wrong == slow_member) wrong = (wrong + 1) % MEMBERS;
+      first = first_usable_vc4(hunting[0], release_cycle + 4);
+      for (int i = 1; i < hunting.size(); i++) begin
+        stimulus.set_delay(hunting[i], stimulus.delay[hunting[0]]);
+        if (first_usable_vc4(hunting[i], release_cycle + 4) != first) fail($sformatf("member %0d starts its multiframe elsewhere", hunting[i]));
+      end
+      stimulus.mfi0 = floor_mod(16 * 77 + 14 - first, MFI_MODULUS);
+    endfunction
+
+    task line_reset_case();
+      int others[$];
+      for (int m = 0; m < MEMBERS; m++) if (!(m inside {hunting}) && m != wrong) others.push_back(m);
+      if (stimulus.cycle > release_cycle - 200) fail("the line reset comes too late for its planned frame start");
+      while (stimulus.cycle < release_cycle - 78) @(posedge bus.line_clk);
+      board.open_resync();
+      bus.line_rst_n = 0;
+      while (stimulus.cycle < release_cycle) @(posedge bus.line_clk);
+      release_line_reset();
+      @(posedge bus.reg_clk);
+      reg_write(member_address(37, PRESET), 32'h0005_A123);
+      reg_expect(member_address(37, PRESET), 32'hFFFF_FFFF, 32'h0005_A123, "PRESET written after the line reset");
+      wait_alarm(ALARM_LOM | ALARM_STOP, 20.0, "the line reset");
+      for (int n = 0; n < 4; n++) reg_expect(line_alarm_address(n), 32'hFFFF, 32'hFFFF, "LINE_ALARM after the line reset");
+      clear_member_alarms();
+      reg_write(ALARM, 32'h1F);
+      reg_expect(ALARM, 32'h1F, 0, "ALARM cleared after the line reset");
+
+      preset_members('{wrong}, 5);
+      preset_members(others);
+      wait_alarm(ALARM_LOM, 400.0, "a wrong preset");
+      reg_expect(member_address(wrong, MEMBER_ALARM), 1, 1, "MEMBER_ALARM after a wrong preset");
+      reg_expect(line_alarm_address(wrong / 16), 32'hFFFF, 1 << (wrong % 16), "LINE_ALARM after a wrong preset");
+      reg_expect(STATUS, 32'h3, IDLE, "STATUS while members acquire");
+      preset_members('{wrong});
+      wait_state(RUN, 300.0, "acquisition from h4");
+      wait_frames(20, 100.0, "acquisition from h4");
+      foreach (hunting[i]) check_member_status(hunting[i]);
+      check_member_status(wrong);
+      check_member_status(fast_member);
+      reg_write(member_address(wrong, MEMBER_ALARM), 1);
+      reg_expect(ALARM, 32'h1F, 0, "ALARM after the relock");
+    endtask
+
+    task run_delay();
+      int late;
+      int slow;
+      int frames;
+      longint f;
+      int k;
+      configure(8);
+      slow = slow_member;
+      stimulus.set_delay(slow, DELAY_56US);
+      start_up();
+      reg_write(IRQ_ENABLE, 32'h04);
+      preset_all();
+      reg_write(CONTROL, 1);
+      wait_alarm(ALARM_DELAY, 200.0, "56 us of differential delay");
+      reg_expect(STATUS, 32'h13, 32'h10 | ALIGN, "STATUS with 56 us of delay");
+      check_irq(1, "with the delay alarm");
+      reg_expect(GROUP_STOPS, 32'hFFFF_FFFF, 0, "GROUP_STOPS with 56 us of delay");
+
+      // back to 48 us just before the new j1, so that the member never counts to a false h4,
+      // and another member exactly seven frames late
+      late = fast_member;
+      wait_for_phase(slow, VC4_BYTES - 1 - (DELAY_56US - DELAY_48US) - 20);
+      stimulus.set_delay(slow, DELAY_48US);
+      preset_members('{slow});
+      do begin
+        @(posedge bus.line_clk);
+      end while (stimulus.preset_mfi(late) < 0);
+      stimulus.set_delay(late, 7 * VC4_BYTES);
+      preset_members('{late});
+      reg_write(ALARM, 32'h1F);
+      wait_alarm(ALARM_DELAY, 200.0, "a member seven frames late");
+      reg_expect(STATUS, 32'h13, 32'h10 | ALIGN, "STATUS with a member seven frames late");
+      if (board.frames != 0) fail($sformatf("%0d frames delivered with a delay fault", board.frames));
+      stop_and_count(2);
+    endtask
+
+    task run_hdlc();
+      int low;
+      int high;
+      configure(10, 150);
+      stream.good_lengths = '{5, 6, 7, 8, 9, 12, 16, 17, 24, 40, 64, 100, 150, 203, 204, 204};
+      stream.fcs_error_permille = 80;
+      stream.abort_permille = 60;
+      stream.runt_permille = 80;
+      stream.empty_permille = 60;
+      stream.oversize_permille = 40;
+      stream.oversize_min = 205;
+      stream.oversize_max = 600;
+      stream.dense_escapes = 1;
+      stream.model.max_frame = 200;
+      board.max_frame = 200;
+      start_up();
+      reg_write(MAX_FRAME, 200);
+      reg_expect(MAX_FRAME, 32'hFFFF, 200, "MAX_FRAME");
+      start_group();
+      bus.ready_mode = 1;
+      wait_us(30.0);
+
+      // back-to-back short frames at line rate from here
+      stream.good_lengths = '{16, 16, 16, 48, 48, 48, 48, 48, 48, 48, 48, 48, 48, 21};
+      stream.fcs_error_permille = 0;
+      stream.abort_permille = 0;
+      stream.runt_permille = 0;
+      stream.empty_permille = 0;
+      stream.oversize_permille = 0;
+      stream.dense_escapes = 0;
+      bus.ready_mode = 0;
+      wait_us(30.0);
+      if (board.delivered[GOOD] < 800 || board.delivered[FCS_ERROR] < 3 || board.delivered[ABORT] < 3 || board.delivered[OVERSIZE] < 3)
+        fail($sformatf("too few frames of a kind: %0d good, %0d FCS error, %0d aborted, %0d oversize", board.delivered[GOOD],
+                       board.delivered[FCS_ERROR], board.delivered[ABORT], board.delivered[OVERSIZE]));
+      reg_expect(ALARM, 32'h1F, 0, "ALARM after the short frames");
+      low = board.runts_between(board.first_index, board.last_index);
+      high = low + board.runts_between(board.first_index > 0 ? board.first_index - 1 : 0, board.first_index)
+                 + board.runts_between(board.last_index, board.last_index + 2);
+      stop_and_count(1, low, high);
+    endtask
+
+    task run(string name);
+      case (name)
+        "workload": run_workload();
+        "caught_up": run_caught_up();
+        "core_reset": run_core_reset();
+        "lom_sq": run_lom_sq();
+        "delay": run_delay();
+        "hdlc": run_hdlc();
+        default: fail($sformatf("unknown run %s", name));
+      endcase
+    endtask
+  endclass
+
+endpackage
