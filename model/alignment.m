@@ -15,6 +15,7 @@ const
   PRESET_EVENTS: false;
   PRESET_REPORTS_UNLOCKED: true;
   OVER_CHECK_BEFORE_RUN: true;
+  CHECK_PROGRESS: true;
   ALIGN_LIMIT: LEAD_LIMIT - 1;
 
 type
@@ -121,7 +122,7 @@ begin
       if delay[p][m] > high then high := delay[p][m]; endif;
     endfor;
   endfor;
-  -- the fastest member gains STAGE_DEPTH + 1 words while the slowest fills staging
+  -- the fastest member gains STAGE_DEPTH + 1 words while the slowest fills staging, and one more in the status latency
   return high - low + STAGE_DEPTH + 2 < LEAD_LIMIT;
 end;
 
@@ -151,7 +152,7 @@ begin
 end;
 
 function partition_status(p: partition_t): status_r;
-var status: status_r; lead: relative_t; first: boolean;
+var status: status_r; lead: relative_t;
 begin
   status.fresh := true;
   status.locked := true;
@@ -421,7 +422,7 @@ endruleset;
 rule "line word"
   line_age = 0 & !control_due()
   & forall p: partition_t do forall m: member_t do
-      member[p][m].lock = HUNT | member[p][m].queued < WRITE_QUEUE
+      member[p][m].lock != LOCK | member[p][m].queued < WRITE_QUEUE
     end end
 ==>
 begin
@@ -444,7 +445,7 @@ ruleset p: partition_t; m: member_t do
   alias me: member[p][m] do
 
   rule "sram write"
-    me.lock != HUNT & me.queued > 0
+    me.lock = LOCK & me.queued > 0
   ==>
   var word: word_t; needed: word_t; status: status_r;
   begin
@@ -486,15 +487,18 @@ ruleset p: partition_t; m: member_t do
 
   -- presets go to one member only, which is late or early in one run or another
   rule "preset written"
-    PRESET_EVENTS & p = PARTITIONS - 1 & m = MEMBERS - 1 & me.lock = LOCK & settled()
+    PRESET_EVENTS & p = PARTITIONS - 1 & m = MEMBERS - 1 & me.lock = LOCK & me.queued = 0 & settled()
   ==>
   begin
     me.lock := PRESET_WAIT;
+    undefine me.position;
+    undefine me.start;
+    undefine buffer[p][m];
   end;
 
   -- the next H4 is a frame away, so the scheduler has seen the status of the preset by then
   rule "first H4 after preset"
-    me.lock = PRESET_WAIT & me.queued = 0 & view.locked = reports_locked(p, m) & !control_due()
+    me.lock = PRESET_WAIT & view.locked = reports_locked(p, m) & !control_due()
   ==>
   begin
     me.lock := LOCK;
@@ -635,4 +639,4 @@ invariant "a member out of window never runs"
     end end;
 
 liveness "legal delays reach RUN"
-  !delays_legal() | (group = G_RUN & run_words = RUN_PASS);
+  !CHECK_PROGRESS | !delays_legal() | (group = G_RUN & run_words = RUN_PASS);
