@@ -21,6 +21,9 @@ module byte_select #(
 
   logic request;
   logic [5:0] first_sq;
+  logic hold;
+  logic [15:0] serve_locked;
+  logic [15:0][5:0] serve_sq;
   logic [9:0] next_column;
   logic [7:0] refill_same;
   logic [7:0] refill_next;
@@ -45,6 +48,26 @@ module byte_select #(
     end
   end
 
+  // Hold the members served and their SQs from LOAD through RUN, so that a
+  // member that leaves LOCK or takes a new SQ keeps its lanes until the group
+  // stops. The requests issued before the scheduler sees the change would
+  // otherwise return lanes that no partition, or two, claim.
+  assign hold = (command == vcatrx_pkg::CMD_LOAD) | (command == vcatrx_pkg::CMD_RUN);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      serve_locked <= '0;
+      serve_sq <= '0;
+    end else begin
+      for (int m = 0; m < 16; m++) begin
+        if (!hold || !serve_locked[m]) begin
+          serve_locked[m] <= member_locked[m] & (member_sq[m][7:6] == 2'b00);
+          serve_sq[m] <= member_sq[m][5:0];
+        end
+      end
+    end
+  end
+
   // lanes past SQ 63 read the next column; the modulus is a multiple of
   // 1024, so the low ten bits of column + 1 never need the wrap
   assign next_column = column[9:0] + 10'd1;
@@ -57,10 +80,10 @@ module byte_select #(
     logic [1:0] byte_index;
 
     // offset = (SQ - first SQ) mod 64, with the borrow telling a wrapped lane
-    assign offset = {1'b0, member_sq[m][5:0]} - {1'b0, first_sq};
+    assign offset = {1'b0, serve_sq[m]} - {1'b0, first_sq};
     assign carry = offset[6];
     assign lane[m] = offset[3:0];
-    assign hit[m] = request & member_locked[m] & (member_sq[m][7:6] == 2'b00) & (offset[5:0] < 6'd12);
+    assign hit[m] = request & serve_locked[m] & (offset[5:0] < 6'd12);
     assign byte_index = carry ? next_column[1:0] : column[1:0];
     assign member_byte[m] = head_word[m][8 * byte_index +: 8];
     assign take_word[m] = hit[m] & (byte_index == 2'd3);

@@ -7,6 +7,7 @@ module line_fifo (
   input  logic             line_ready,
   output logic             core_request,
   output logic             clear,
+  output logic             line_down,
   output logic             entry_valid,
   output logic [40:0]      entry
 );
@@ -15,6 +16,7 @@ module line_fifo (
   logic ready_seen;
   logic running;
   logic running_last;
+  logic down_held;
   logic [2:0] write_seen;
   logic [2:0] read_pointer;
   logic [2:0] read_gray;
@@ -81,6 +83,19 @@ module line_fifo (
   end
 
   assign clear = running_last & ~running;
+
+  // line reset in force, from the clear until the line side runs again
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      down_held <= 1'b0;
+    end else if (clear) begin
+      down_held <= 1'b1;
+    end else if (running) begin
+      down_held <= 1'b0;
+    end
+  end
+
+  assign line_down = clear | down_held;
 
   // output register
   always_ff @(posedge clk or negedge rst_n) begin

@@ -14,6 +14,7 @@ module line_regs (
   input  logic [15:0][7:0]  member_sq,
   input  logic [15:0][23:0] member_position,
   input  logic [15:0]       lom_event,
+  input  logic              line_down,
   output logic [15:0]       lom,
   output logic              preset_valid,
   output logic [3:0]        preset_member,
@@ -57,7 +58,8 @@ module line_regs (
   assign line_alarm = address[9:2] == 8'h40;
   assign preset_store = access & write & member_space & (address[3:2] == 2'd2);
 
-  assign preset_valid = preset_store & apply;
+  // a preset under the line reset is stored but not applied
+  assign preset_valid = preset_store & apply & ~line_down;
   assign preset_member = member;
   assign preset_mfi = wdata[11:0];
   assign preset_sq = wdata[19:12];

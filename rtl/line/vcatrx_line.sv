@@ -43,6 +43,7 @@ module vcatrx_line (
   logic [2:0] write_gray;
   logic [7:0][40:0] entries;
   logic clear;
+  logic line_down;
   logic entry_valid;
   logic [40:0] entry;
 
@@ -131,6 +132,7 @@ module vcatrx_line (
     .line_ready(line_ready),
     .core_request(core_request),
     .clear(clear),
+    .line_down(line_down),
     .entry_valid(entry_valid),
     .entry(entry)
   );
@@ -283,6 +285,7 @@ module vcatrx_line (
     .member_sq(member_sq),
     .member_position(member_position),
     .lom_event(lom_event),
+    .line_down(line_down),
     .lom(lom),
     .preset_valid(preset_valid),
     .preset_member(preset_member),
