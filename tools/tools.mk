@@ -24,42 +24,36 @@ awk '$$3 == "cells" { total = $$1 } \
      END { if (total == "") exit 1; printf "cells %d\nlogic_cells %d\n", total, total - support }' $(1)/cells.txt > $(1)/counts.txt
 endef
 
-$(SYNTH)/vcatrx_line/vcatrx_line.v: tools/synth.tcl $(LINE_RTL) $(LINE_SDC)
-	@mkdir -p $(@D)
-	@rm -f $@ $(@D)/counts.txt
-	$(GATESYN) tools/synth.tcl vcatrx_line ihp $(@D) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	$(call count_cells,$(@D))
+# A netlist is made again only when the content of one of its inputs changes: the .sum file beside
+# it is rewritten only when the hash of the inputs differs from the one it holds.
+# $(1) folder, $(2) level, $(3) kit, $(4) inputs, $(5) STAGE_DEPTH or empty
+define synth_rule
+$(1)/inputs.sum: synth-force tools/synth.tcl $(4)
+	@mkdir -p $(1)
+	@{ sha256sum tools/synth.tcl $(4) | sed 's| .*||'; echo "$(2) $(3) $(5)"; } | sha256sum > $$@.new
+	@cmp -s $$@.new $$@ && rm -f $$@.new || mv -f $$@.new $$@
 
-$(SYNTH)/vcatrx/vcatrx.v: tools/synth.tcl $(TOP_RTL) $(TOP_SDC)
-	@mkdir -p $(@D)
-	@rm -f $@ $(@D)/counts.txt
-	$(GATESYN) tools/synth.tcl vcatrx ihp $(@D) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	$(call count_cells,$(@D))
+$(1)/$(2).v: $(1)/inputs.sum
+	@rm -f $$@ $(1)/counts.txt
+	$(GATESYN) tools/synth.tcl $(2) $(3) $(1) $(5) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	$$(call count_cells,$(1))
+endef
+
+.PHONY: synth-force
+synth-force:
+
+$(eval $(call synth_rule,$(SYNTH)/vcatrx_line,vcatrx_line,ihp,$(LINE_RTL) $(LINE_SDC),))
+$(eval $(call synth_rule,$(SYNTH)/vcatrx,vcatrx,ihp,$(TOP_RTL) $(TOP_SDC),))
+$(foreach depth,$(STAGE_DEPTHS),$(eval $(call synth_rule,$(SYNTH)/depth$(depth),vcatrx_line,ihp,$(LINE_RTL) $(LINE_SDC),$(depth))))
+$(eval $(call synth_rule,$(SYNTH)/sky130/vcatrx_line,vcatrx_line,sky130,$(SKY130_RTL) $(LINE_SDC),))
+$(eval $(call synth_rule,$(SYNTH)/sky130/vcatrx,vcatrx,sky130,$(SKY130_RTL) $(TOP_SDC),))
 
 # STAGE_DEPTH study of the partition
 synth-depth: $(foreach depth,$(STAGE_DEPTHS),$(SYNTH)/depth$(depth)/vcatrx_line.v)
 	@for depth in $(STAGE_DEPTHS); do printf 'STAGE_DEPTH %s: ' $$depth; paste -sd' ' $(SYNTH)/depth$$depth/counts.txt; done
 
-$(SYNTH)/depth%/vcatrx_line.v: tools/synth.tcl $(LINE_RTL) $(LINE_SDC)
-	@mkdir -p $(@D)
-	@rm -f $@ $(@D)/counts.txt
-	$(GATESYN) tools/synth.tcl vcatrx_line ihp $(@D) $* > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	$(call count_cells,$(@D))
-
 # sky130 reference netlists
 synth-sky130: $(SYNTH)/sky130/vcatrx_line/vcatrx_line.v $(SYNTH)/sky130/vcatrx/vcatrx.v
-
-$(SYNTH)/sky130/vcatrx_line/vcatrx_line.v: tools/synth.tcl $(SKY130_RTL) $(LINE_SDC)
-	@mkdir -p $(@D)
-	@rm -f $@ $(@D)/counts.txt
-	$(GATESYN) tools/synth.tcl vcatrx_line sky130 $(@D) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	$(call count_cells,$(@D))
-
-$(SYNTH)/sky130/vcatrx/vcatrx.v: tools/synth.tcl $(SKY130_RTL) $(TOP_SDC)
-	@mkdir -p $(@D)
-	@rm -f $@ $(@D)/counts.txt
-	$(GATESYN) tools/synth.tcl vcatrx sky130 $(@D) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	$(call count_cells,$(@D))
 
 synth-counts: $(SYNTH)/vcatrx_line/vcatrx_line.v $(SYNTH)/vcatrx/vcatrx.v
 	@for level in vcatrx_line vcatrx; do printf '%s: ' $$level; paste -sd' ' $(SYNTH)/$$level/counts.txt; done
@@ -98,3 +92,28 @@ cd $$here; \
 if $(EQCHECK) --config job.yaml > run.log 2>&1; then grep 'Verdict' run.log; else \
     code=$$?; grep 'Verdict' run.log || tail -5 run.log; echo "eqcheck $(1): exit $$code"; exit 1; fi
 endef
+
+# The netlist after global placement holds the scan flops and chains. It is compared in functional
+# mode (scan_en and scan_mode at 0), with scan_out taken off both the reference and a copy of the
+# netlist, since the chains drive it only in shift mode.
+PLACED_LINE_DB ?= $(BUILD)/pnr/vcatrx_line/3_gplace.odb
+
+.PHONY: eq-line-placed
+eq-line-placed: $(PLACED_LINE_DB) $(SYNTH)/vcatrx_line/vcatrx_line.v
+	@set -e; \
+	here=$$(realpath $(EQ) 2>/dev/null || { mkdir -p $(EQ); realpath $(EQ); })/vcatrx_line_placed; \
+	rm -rf $$here; mkdir -p $$here/in; \
+	STAGE_INPUT=$(abspath $(PLACED_LINE_DB)) NETLIST_OUTPUT=$$here/in/placed_full.v \
+	  laypnr -exit -no_splash flow/write_netlist.tcl > $$here/write_netlist.log 2>&1; \
+	sed -e 's/^\( *output *\[1:0\] *\)scan_out;/  wire [1:0] scan_out;/' \
+	    -e '/^module vcatrx_line/,/);/s/\bscan_out\b,\? *//' $$here/in/placed_full.v > $$here/in/placed.v; \
+	rm $$here/in/placed_full.v; \
+	$(GATESYN) ref --top vcatrx_line --remove-port scan_out \
+	  --lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib \
+	  -o $$here/in/reference_noscan.v $(LINE_RTL) > $$here/reference.log 2>&1; \
+	cp -r $(SYNTH)/vcatrx_line/stages $$here/in/; \
+	sed "s|@PDK_ROOT@|$(PDK_ROOT)|g" tools/eqcheck/vcatrx_line_placed.yaml > $$here/job.yaml; \
+	cd $$here; \
+	if $(EQCHECK) --config job.yaml > run.log 2>&1; then grep 'Verdict' run.log; else \
+	    code=$$?; grep 'Verdict' run.log || tail -5 run.log; echo "eqcheck vcatrx_line_placed: exit $$code"; exit 1; fi
