@@ -6,7 +6,8 @@ it and read only the requirements and the plan. They worked concrete cases
 through it, in ordinary operation, at limits and mode changes, and against the
 budgets, and reported only faults they could show. Every finding was fixed in
 the plan or settled in the VCATRX specification, and each is covered by a
-testbench run (``+test=NAME``) or a timing run.
+testbench run (``+test=NAME``, listed under Verification in the VCATRX
+specification), a model run or a timing run.
 
 Findings on the plan
 --------------------
@@ -27,7 +28,8 @@ Findings on the plan
      - serious
      - A word counts only once its SRAM write is done. Column *c* is read only
        when every member has committed word *c* / 4 + ``STAGE_DEPTH``.
-     - caught_up at ``STAGE_DEPTH`` 1, 2 and 3
+     - caught_up, and the workload at ``STAGE_DEPTH`` 1, 2 and 3 in the rate
+       check
    * - R2
      - At alignment no word has been used up, so no refill starts, and the
        first requests find empty staging.
@@ -43,7 +45,7 @@ Findings on the plan
      - serious
      - Each side of the FIFO is cleared synchronously by the other domain's
        synchronized reset, and the members restart in HUNT.
-     - line_reset, core_reset
+     - caught_up (line reset), core_reset
    * - R4
      - A reg reset during a partition read lets the old acknowledge complete
        the next write, which is lost. A core reset with the acknowledge high
@@ -52,16 +54,16 @@ Findings on the plan
      - Both sides of the handshake clear on the other's synchronized reset,
        no request is raised until the core side is out of reset and idle, and
        an access interrupted by a core reset is repeated once after it.
-     - reg_reset, core_reset
+     - caught_up (reg reset), core_reset
    * - R5
      - With 48 us of delay and a 10 us stall, or with 56 us of delay, the
        fastest member overwrites unread bytes and wrong data follow with no
        alarm.
      - serious
-     - Each partition reports a member whose lead reaches ``LEAD_LIMIT``. At
-       alignment the group stays stopped with the delay alarm, and in
-       RUN it stops with the overrun alarm and closes the open frame with an error.
-     - delay, stall
+     - Each partition reports a member whose lead reaches ``LEAD_LIMIT``. Before
+       RUN the group stays stopped with the delay alarm, and in RUN it stops
+       with the overrun alarm and closes the open frame with an error.
+     - delay, caught_up (stall)
    * - R6
      - Back-to-back frames of 17 data bytes need 1.05 output beats per cycle,
        and a buffer overruns. Frames of 1 to 6 and 18 bytes fail the same way.
@@ -69,21 +71,23 @@ Findings on the plan
      - The plan's fix, a programmable minimum length, discarded valid packets
        and was withdrawn (case S5). Beats are queued, the credit pauses the
        scheduler, and a sustained burst ends in an overrun stop with an error.
-     - short_frames
+     - hdlc
    * - R7
      - Loss of multiframe in the middle of a packet leaves the output frame
        open and joins its start to later data.
      - minor
      - A stop closes the open frame with ``tlast`` and ``tuser`` and clears
        the destuffer and packer state.
-     - lom
+     - lom_sq
    * - R8
      - At ``STAGE_DEPTH`` 3 each SRAM data pin drives 12 staging inputs
        against the fanout limit of 8.
      - minor
-     - At depths 2 and 3 the read data may pass a buffer or one register,
-       since a refill has a word of slack. Depth 1 keeps the direct path.
-     - placed timing, synthesis at depth 3
+     - Staging is a shift chain per member, and A_DOUT loads only its last
+       slot, so each data bit drives 4 staging inputs at every depth. The
+       ended head word stays until its refill arrives, so every depth keeps
+       the direct path of depth 1.
+     - synthesis at depths 1 to 3, placed timing
    * - R9
      - At the fast corner the SRAM inputs need up to 0.36 ns of hold plus
        50 ps, against 0.13 to 0.17 ns of clock-to-output.
@@ -121,7 +125,7 @@ The corrected plan was reviewed in the same way, and five more cases followed.
        domain's reset arrives through a two-flop synchronizer and acts as a
        synchronous clear, on both sides of the line FIFO and of the register
        handshake.
-     - line_reset, core_reset, reg_reset
+     - caught_up (line and reg reset), core_reset
    * - S2
      - With positions modulo 16,384, a member seven frames (16,380 bytes) late
        seems to lead by 4 bytes and is read from the wrong pass.
@@ -137,7 +141,7 @@ The corrected plan was reviewed in the same way, and five more cases followed.
      - The scheduler enters LOAD only when every member has committed the
        loaded words in the current pass (``stat_commit_min`` >=
        ``STAGE_DEPTH`` relative to the start word).
-     - stall
+     - caught_up (stall)
    * - S4
      - The group starts at data that a fast member, locked after the others,
        never stored.
@@ -145,7 +149,7 @@ The corrected plan was reviewed in the same way, and five more cases followed.
      - Each member records its start word, the first word boundary after its
        lock. The group starts at the latest start word or at the slowest
        member's next word, whichever is later.
-     - presets
+     - workload (presets of a fast member)
    * - S5
      - The minimum-length rule of R6 silently discards valid short POS
        packets.
@@ -154,4 +158,114 @@ The corrected plan was reviewed in the same way, and five more cases followed.
        Runts are frames of 1 to 4 bytes. Sustained back-to-back frames of 1 to
        6 or 17 to 18 data bytes end in an overrun stop with an error, never in
        a silent loss.
-     - short_frames
+     - hdlc
+
+Findings of the protocol models
+-------------------------------
+
+The protocol models of alignment and of the request pipeline, run at the
+smallest size at which requests collide, gave three more cases and one open
+point. Each counterexample is kept as a model run that must still find it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - What the design does
+     - Covered by
+   * - M1
+     - A lead just under ``LEAD_LIMIT`` passes ALIGN step B. The read column
+       stands still through the commit wait and LOAD while the fastest member
+       writes on, so the group enters RUN at the limit, stops with an overrun
+       and repeats this at every realignment, counting a stop each time. At
+       depth 2 this needs 980 to 995 bytes of delay, above the 899 bytes of
+       48 us.
+     - minor
+     - The scheduler also judges ``stat_over`` in the commit wait and in
+       LOAD, sets the delay alarm, counts no stop and returns to step A.
+       While ``req_cmd`` is ALIGN or LOAD a partition raises ``stat_over``
+       4 bytes below ``LEAD_LIMIT``.
+     - delay (a lead 6 bytes under the limit), alignment and
+       alignment-over-at-run
+   * - M2
+     - A preset member is in LOCK but has no write position until its next
+       H4. Counted as locked, it is left out of step B, takes a start word
+       after *W*\ :sub:`0` at that H4, and LOAD reads words it never wrote
+       in this lock. A preset in RUN fails the same way.
+     - serious
+     - A preset member is reported as not locked, without setting its LOM
+       sticky bit, until its first H4 after the preset. The group stops or
+       stays in IDLE, and realigns once the member has a position.
+     - workload (presets in RUN and in the ALIGN wait), alignment-preset and
+       alignment-preset-locked
+   * - M3
+     - At ``STAGE_DEPTH`` 1 the direct refill path has zero cycles of margin.
+       With one register between A_DOUT and staging, the fourth member of a
+       macro whose four members end their words in one request is read before
+       its refill arrives.
+     - serious
+     - A_DOUT goes straight into the last staging slot at every depth, and a
+       refill leaves in the decode cycle when no other refill of its macro
+       waits.
+     - workload (four members of one macro on consecutive SQs), pipeline and
+       pipeline-read-register
+   * - M4
+     - On entry to LOAD each macro reads 4 x ``STAGE_DEPTH`` words, more
+       than the 4 pending refills at depths 2 and 3, and the specification
+       did not say how these reads reach the SRAM. The models do not cover
+       LOAD timing.
+     - minor
+     - LOAD reads do not pass the refill set. A sequencer of their own
+       reads one word per macro and cycle, all four macros in step, for
+       4 x ``STAGE_DEPTH`` cycles ahead of every write, and no request is
+       served during LOAD.
+     - first packet after each alignment, checked in every run
+
+Findings during implementation
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - What the design does
+     - Covered by
+   * - I1
+     - A member that leaves LOCK or changes its SQ in RUN drops its lanes at
+       once, while the requests issued before the scheduler sees the change
+       are still in flight. Those lanes then have no owner, or two.
+     - serious
+     - From LOAD until the group stops, each partition keeps the members it
+       serves and their SQs. The stop that follows closes the open frame
+       with an error.
+     - lom_sq
+   * - I2
+     - The duplicate check from the 64 registered SQ bits to
+       ``stat_sq_fault`` missed setup by 0.30 ns at the slow corner in the
+       routed partition.
+     - minor
+     - The map count has a register stage of its own, so the fault follows
+       the map two cycles later, and ``stat_locked`` rises only after both
+       have settled.
+     - placed timing of the partition, lom_sq
+   * - I3
+     - The status units take 6 cycles to follow a new ``req_column``. With
+       the scheduler's own two register stages an 8-cycle wait had no
+       margin.
+     - minor
+     - The scheduler waits 10 cycles after each change of ``req_column``.
+     - every alignment, delay
+   * - I4
+     - A frame closed by a group stop or an abort can hold bytes of its FCS
+       window, and which bytes a stop catches depends on the pipeline depth.
+     - minor
+     - Such a frame delivers every byte it holds, a prefix of its destuffed
+       bytes, with ``tuser`` = 1. The testbench accepts any such prefix for
+       the frame open at a stop.
+     - hdlc, caught_up (stall), lom_sq

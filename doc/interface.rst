@@ -411,8 +411,15 @@ whatever it was. The byte of lane *j* in phase *p* belongs to member
 4p + j of the partition, and member *m* of partition *n* is member
 16n + m of the group. Bytes with ``drop_spe`` = 0 (transport overhead and
 positive stuffing opportunities) are ignored, and ``drop_j1`` counts only
-together with ``drop_spe``. After a reset of either clock domain, every byte is
-ignored until the first ``drop_c1``.
+together with ``drop_spe``.
+
+After a reset of either clock domain every byte is ignored, ``drop_c1``
+included, until the line FIFO runs again, and then until the first
+``drop_c1``. After ``line_rst_n`` is released, the bytes of the first three
+line_clk cycles are ignored (four when the release falls close to a clock
+edge), and those of the next cycle are the first taken. After ``core_rst_n``
+is released, bytes are taken again about 18 core_clk cycles plus two line_clk
+cycles later.
 
 An STM-16 frame has 38,880 bytes, so ``drop_c1`` is expected every 9,720
 cycles, and each member owns 2,430 byte slots in a frame.
@@ -505,11 +512,11 @@ puts every member in HUNT and clears the sticky bits.
 
 A preset (``PRESET`` written with bit 31 set) puts the member in LOCK at once,
 with the expected MFI one less than the written MFI (modulo 4,096) and the SQ
-as written, and restarts its H4 timeout and mismatch count. The next H4 is then expected to carry
-the written MFI. The preset does not set the LOM sticky bit. Until that H4 the
-member has no write position, so it is reported as not locked
-(``MEMBER_STATUS[0]``, ``stat_locked``) and is left out of every other status
-output. It is reported as locked from that H4 on.
+as written, and restarts its H4 timeout and mismatch count. The next H4 is
+then expected to carry the written MFI. The preset does not set the LOM
+sticky bit. Until that H4 the member has no write position, so it is reported
+as not locked (``MEMBER_STATUS[0]``, ``stat_locked``) and is left out of every
+other status output. It is reported as locked from that H4 on.
 
 Stream position
 ~~~~~~~~~~~~~~~
@@ -526,8 +533,8 @@ position then rises by 1 with each payload byte. The start word is
 ceil(*P* / 4) of that first position. Bytes before the start word are not
 written, and the member writes only whole words. The commit word is the last
 word whose SRAM write is done, and is the start word minus 1 until the first
-write. Positions, start word and commit word are meaningful only while the member is
-reported as locked.
+write. Positions, start word and commit word are meaningful only while the
+member is reported as locked.
 
 Relative values
 ~~~~~~~~~~~~~~~
@@ -588,14 +595,16 @@ across word and member boundaries.
      - the first *L* - 4 bytes, ``tuser`` = 1
      - ``FRAMES_FCS_ERROR``
    * - *L* > ``MAX_FRAME`` + 4 (oversize)
-     - at least ``MAX_FRAME`` and at most ``MAX_FRAME`` + 16 of its first
-       bytes, ``tuser`` = 1, the rest up to the next flag discarded
+     - its bytes up to the end of the destuffer word in which its length
+       passes ``MAX_FRAME`` + 4, which is ``MAX_FRAME`` + 5 to
+       ``MAX_FRAME`` + 16 bytes, ``tuser`` = 1, the rest up to the next flag
+       discarded
      - ``FRAMES_OVERSIZE``
    * - abort inside a frame that holds or has delivered a byte
-     - the bytes it holds, ``tuser`` = 1
+     - every byte it holds, ``tuser`` = 1
      - ``FRAMES_ABORTED``
    * - group stop inside a frame that holds or has delivered a byte
-     - the bytes it holds, ``tuser`` = 1
+     - every byte it holds, ``tuser`` = 1
      - ``GROUP_STOPS`` only
    * - abort or stop before any byte
      - nothing
@@ -606,14 +615,23 @@ across word and member boundaries.
 
 The FCS is the 32-bit FCS of RFC 1662. The CRC over the data and the received
 FCS must leave the residue 0xDEBB20E3 (reflected, initial value 0xFFFFFFFF),
-otherwise the FCS is bad. The last four bytes of a frame are its FCS and are
-never delivered. There is no minimum length besides the runt rule, so a frame
-with one data byte and an FCS is delivered.
+otherwise the FCS is bad. A frame that ends with a flag never delivers its
+last four bytes, which are its FCS. There is no minimum length besides the
+runt rule, so a frame with one data byte and an FCS is delivered.
 
-Every delivered packet is a prefix of its frame. Each frame is counted once, in
-at most one counter. A counter rises when the end of its frame is detected,
-which can be before the last beat leaves the port, so the counters agree with
-the output once the output is idle.
+Every delivered packet is a prefix of its frame's destuffed bytes. A frame
+ended by an abort or a group stop delivers every byte the receiver holds for
+it, so its packet can include bytes of the FCS. How many bytes a stop
+delivers depends on how far the frame had passed through the pipeline, which
+the testbench must accept for the frame open at a stop. The latency from the
+group stream to the port is not specified (the specification gives the present
+value).
+
+Each frame is counted once, in at most one counter. A counter rises 2 to 3
+core_clk cycles after the destuffer word that ends its frame reaches the
+packer, which can be before the last beat leaves the port, so the counters
+agree with the output once the output is idle. One word can end several frames
+and add several counts to one counter in the same cycle.
 
 Sustained back-to-back frames of 1 to 6 data bytes, or of 17 or 18, need more
 than one output beat per cycle at the line rate (the specification derives
@@ -752,7 +770,8 @@ Top registers
      - ``MAX_FRAME``
      - RW
      - 1600
-     - [15:0] longest delivered packet in bytes, without the FCS
+     - [15:0] longest packet delivered without error, in bytes, without the
+       FCS
    * - 0x0020
      - ``FRAMES_GOOD``
      - RC
@@ -807,14 +826,15 @@ all ones. The ``ALARM`` bits are set as follows:
      - in a cycle in which all four partitions report ``stat_locked`` and
        ``STATUS[5]`` is 0
    * - 2
-     - the second alignment step finds ``stat_over`` set in some partition
+     - some partition reports ``stat_over`` at the end of the second
+       alignment step, while the group waits for the commit rule, or in LOAD
    * - 3
      - the group stops in RUN because of ``stat_over``
    * - 4
      - the group stops, that is, returns to IDLE from ALIGN, LOAD or RUN
 
-Every stop also increments ``GROUP_STOPS``. A delay found at alignment keeps
-the group in ALIGN and is not a stop.
+Every stop also increments ``GROUP_STOPS``. A delay found before RUN returns
+the group to the first alignment step and is not a stop.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -876,11 +896,19 @@ modulo ``POSITION_MODULUS``. Lane *k* of the request (0 to 11) then has
 * column\ :sub:`k` = ``req_column`` + 1 when ``req_sq`` + *k* >= 64, else
   ``req_column``.
 
-For every lane whose SQ\ :sub:`k` is the SQ of one of its locked members, a
+For every lane whose SQ\ :sub:`k` is the SQ of one of its served members, a
 partition returns that member's byte at column\ :sub:`k` in lane *k* of
 ``rd_data`` and sets ``rd_mask[k]``. It returns 0 with the mask bit clear in
 every other lane. An SQ appears at most once in a request, so a member is read
 at most once. When the group runs, exactly one partition sets each mask bit.
+
+Outside LOAD and RUN the served members are the members in LOCK whose SQ is
+below 64, a preset member included from the preset on. From the first cycle
+in which the partition's request register holds LOAD until it holds IDLE or
+ALIGN, the partition keeps the served members and their SQs
+as they were. A member that leaves LOCK or takes a new SQ in that time keeps
+its lanes, so every lane of a request issued before the scheduler stops still
+has exactly one owner.
 
 ``rd_valid`` is at the partition pins exactly 2 core_clk cycles after
 ``req_valid``, through one input register and one output register, and
@@ -897,16 +925,16 @@ Group commands
    * - ``req_cmd``
      - Partition behaviour
    * - IDLE
-     - Staging is cleared and the refill queues are emptied. The write side
+     - Pending refills are dropped, and staging is not read. The write side
        goes on.
    * - ALIGN
      - Nothing is loaded. The status outputs are computed against
        ``req_column``.
    * - LOAD
-     - In its first cycle every member loads the words ``req_column`` / 4 to
-       ``req_column`` / 4 + ``STAGE_DEPTH`` - 1 into its staging. ``stat_ready``
-       rises once every slot is loaded and stays high until ``req_cmd``
-       changes.
+     - Every member loads the words ``req_column`` / 4 to ``req_column`` / 4 +
+       ``STAGE_DEPTH`` - 1 into its staging, one word per macro and cycle for
+       4 x ``STAGE_DEPTH`` cycles, ahead of every write. ``stat_ready`` rises
+       once every slot is loaded and stays high until ``req_cmd`` changes.
    * - RUN
      - Requests are served from staging.
 
@@ -919,8 +947,8 @@ asked for a byte that its SRAM does not hold.
 Status
 ~~~~~~
 
-Every status output is registered and reflects the partition's state and the
-``req_*`` inputs of a cycle at most 4 core_clk cycles earlier.
+Every status output is registered. Its definition follows, and its timing is
+given after it.
 
 .. list-table::
    :header-rows: 1
@@ -945,8 +973,8 @@ Every status output is registered and reflects the partition's state and the
        relative and saturated in the same way
    * - ``stat_over``
      - some member's lead (write position - ``req_column``, relative) is
-       ``LEAD_LIMIT`` bytes or more, or some member's write position is out of
-       window
+       ``LEAD_LIMIT`` bytes or more, ``LEAD_LIMIT`` - 4 while ``req_cmd`` is
+       ALIGN or LOAD, or some member's write position is out of window
    * - ``stat_ready``
      - LOAD complete (see Group commands)
    * - ``stat_alarm``
@@ -956,6 +984,55 @@ Every status output is registered and reflects the partition's state and the
 locked members and are meaningful only while ``stat_locked`` is 1.
 ``LEAD_LIMIT`` is 1,024 - 4 x (``STAGE_DEPTH`` + 5) bytes: 1,000, 996 and 992
 at depths 1, 2 and 3.
+
+The latencies below count from the cycle in which a ``req_*`` input is at the
+pins, or from the first cycle in which a member's new state (lock, write
+position, SQ) holds, to the first cycle in which the output shows the result at
+the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 14
+
+   * - Output
+     - Follows
+     - Cycles
+   * - ``stat_commit_min``, ``stat_start_max``, ``stat_over``
+     - ``req_column``, ``req_cmd``, member positions and commit words
+     - at most 6
+   * - ``stat_ref_word``
+     - member 0
+     - at most 6
+   * - ``stat_sq_map``
+     - members in LOCK and their SQs
+     - at most 7
+   * - ``stat_sq_fault``
+     - members in LOCK and their SQs
+     - at most 9
+   * - ``stat_locked``, rise
+     - the last of the 16 members reported as locked
+     - 10
+   * - ``stat_locked``, fall
+     - a member no longer reported as locked
+     - 1
+   * - ``stat_ready``, rise
+     - ``req_cmd`` = LOAD
+     - 4 x ``STAGE_DEPTH`` + 2
+   * - ``stat_ready``, fall
+     - ``req_cmd`` leaving LOAD
+     - 2
+   * - ``stat_alarm``
+     - an LOM event
+     - 2
+   * - ``stat_alarm``
+     - ``cfg_valid`` of a write that clears the last sticky bit
+     - 3
+
+``stat_locked`` rises one cycle after ``stat_sq_map`` and ``stat_sq_fault``
+have settled, so a partition never reports all members locked with an SQ map
+of an earlier set of members. After each change of ``req_column`` in ALIGN the
+scheduler waits 10 cycles, which covers the 6 cycles above and its own two
+register stages.
 
 Configuration bus
 ~~~~~~~~~~~~~~~~~
@@ -987,7 +1064,7 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - the bit stays set
    * - a counter
      - an increment and a clearing write
-     - the counter reads 1
+     - the counter holds the increment, which can be more than 1
    * - a counter, ``STATUS``, ``MEMBER_STATUS``, ``POSITION``
      - an update and a read
      - order free, the read returns the value before or after the update
@@ -995,7 +1072,8 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - a preset and that member's H4
      - the preset wins, the H4 is ignored
    * - a member
-     - a preset while the synchronized line reset is active
+     - a preset while the line reset is in force, from its arrival in
+       core_clk until the line FIFO runs again
      - the member stays in HUNT, ``PRESET`` keeps the written fields
    * - a member of a running group
      - a preset
@@ -1003,7 +1081,8 @@ Where two requests meet on one address or resource, the outcome is as follows.
        stops (``ALARM[4]``) and realigns
    * - ``MAX_FRAME``
      - a write during a frame
-     - order free, the frame is judged by the old or the new value
+     - the new value applies from the cycle after the write, and the open
+       frame is checked against it from then on
    * - ``CONTROL.enable`` cleared
      - together with another stop cause
      - one stop is counted, and the ``ALARM`` bit of every cause is set
@@ -1015,13 +1094,15 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - the read goes first, the write waits in the write queue
    * - SRAM port of a macro
      - several refill reads
-     - served oldest first, at most 4 waiting
+     - lowest member first, at most one waiting per member, each served
+       within 4 cycles
    * - an SRAM word
      - a read of a word still in the write queue
      - cannot occur, because reads are limited to committed words
    * - drop bus
      - bytes during a line or a core reset
-     - ignored, and ignored after both resets until the first ``drop_c1``
+     - ignored, and after either reset until the FIFO runs again and the
+       first ``drop_c1`` (see Drop bus)
    * - AXI4-Stream
      - a core reset during a packet
      - ``m_axis_tvalid`` falls, the packet is not closed

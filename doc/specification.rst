@@ -14,8 +14,9 @@ one for each line port. A partition tracks the multiframe of its 16 members,
 writes their payload into delay buffers and serves read requests from per
 member staging. The top holds the read scheduler, the byte crossbar, the HDLC
 destuffer, the FCS check, the output and the register port. The ports, the
-register map and the protocols between the levels are defined in the VCATRX
-interface, and the numbers given there are not repeated here.
+register map, the protocols between the levels and the status timing are
+defined in the VCATRX interface, and the numbers given there are not repeated
+here.
 
 The implementation targets IHP SG13G2. The same RTL with the sky130 wrappers is
 kept as a synthesized reference (see sky130 reference).
@@ -79,13 +80,17 @@ Units
      - four ``vcatrx_sram_1024x32`` and one port arbiter for each
    * - ``read_stage``
      - core_clk
-     - ``STAGE_DEPTH`` words per member, refill queues, load
+     - ``STAGE_DEPTH`` words per member, refills, load sequencer
    * - ``byte_select``
      - core_clk
-     - decodes a request into 12 lanes and a lane mask
+     - request register, served members, decodes a request into 12 lanes and
+       a lane mask, output register
+   * - ``line_status``
+     - core_clk
+     - status outputs
    * - ``line_regs``
      - core_clk
-     - member registers, configuration bus, status outputs
+     - member registers, LOM sticky bits, configuration bus
 
 Lane slice *j* (0 to 3) owns the members *j*, *j* + 4, *j* + 8 and *j* + 12,
 which are the members carried in lane *j* of the drop bus, and macro *j* holds
@@ -146,47 +151,129 @@ in that time, so the write queue of 4 words never overflows.
 Staging and refill
 ~~~~~~~~~~~~~~~~~~
 
-Each member has ``STAGE_DEPTH`` staging words in a ring, whose head is the word
-that holds the member's next column. A request reads a member at most once,
-and takes byte column\ :sub:`k`\ [1:0] of the head word. Reading byte 3 ends
-the word, and its slot is refilled with word column\ :sub:`k` / 4 +
-``STAGE_DEPTH``, from address {*m*\ [3:2], (column\ :sub:`k`\ [9:2] +
-``STAGE_DEPTH``) mod 256}. Refill reads of a macro wait in a queue of at most 4,
-served oldest first, and the port arbiter gives a read priority over a write.
+Each member has ``STAGE_DEPTH`` staging words, kept as a shift chain whose
+first slot is the head, the word that holds the member's next column. A
+request reads a member at most once and takes byte column\ :sub:`k`\ [1:0] of
+the head word. Reading byte 3 ends the word, and a refill of word
+column\ :sub:`k` / 4 + ``STAGE_DEPTH`` is read from address {*m*\ [3:2],
+(column\ :sub:`k`\ [9:2] + ``STAGE_DEPTH``) mod 256}. The word that arrives
+enters the last slot and moves the others on by one. The ended head stays in
+place until then, so at every depth the refill must arrive before the
+member's next read.
 
-``STAGE_DEPTH`` sets the size of the partition: planned 2, accepted 1 to 3. It
-is the package constant ``VCATRX_STAGE_DEPTH`` and is chosen after the first
-synthesis to bring the partition nearest 17,000 cells. Every value must
-hold 12 bytes per core cycle.
+The design uses ``STAGE_DEPTH`` 1. The refill timing is then as follows. A
+member's bytes recur every 64 group bytes, which is 5.33 requests, so a member
+read in request *r* is read again in request *r* + 5 at the earliest. One
+request can end the words of all four members of one macro. Request *r* is in
+the partition request register in cycle 1, and the decode presents the first
+refill address to the SRAM in that same cycle. The other three follow in
+cycles 2, 3 and 4, and the fourth word enters staging at the end of cycle 5.
+Request *r* + 5 reaches the partition request register in cycle 6 at the
+earliest and reads staging then, so the word arrives just in time. The margin
+is zero cycles, and three rules follow from it. A refill leaves in the decode
+cycle when no earlier refill of its macro waits, A_DOUT goes straight into the
+staging register with no logic between, and no write takes the port while a
+refill waits. The same RTL holds at depths 2 and 3, because the ended head
+word stays until its refill arrives. A_DOUT loads only the last slot of the
+four members of its macro at every depth, 4 inputs per data bit, well inside
+the fanout limit of 8.
 
-Depth 1 has no slack, and the timing argument is as follows. A member's bytes
-recur every 64 group bytes, which is 5.33 requests, so a member read in request
-*r* is read again in request *r* + 5 at the earliest. One request can end the
-words of all four members of one macro. Request *r* is in the partition request
-register in cycle 1. The decode presents the first refill address to the SRAM
-in that same cycle, and the queue presents the other three in cycles 2, 3 and
-4. The fourth word enters staging at the end of cycle 5. Request *r* + 5
-reaches the partition request register in cycle 6 at the earliest and reads
-staging then, so the word arrives just in time. At depth 1 the refill must
-therefore leave in the decode cycle when the queue is empty, A_DOUT must go
-straight into the staging register, and no write may take the port while a
-refill waits.
+Refills of a macro that cannot leave at once wait in a set of one entry per
+member, and the lowest member goes first. A member has at most one refill
+waiting and is read again only 5 requests later, so no waiting refill is
+passed more than three times and each leaves within 4 cycles, the bound that
+an oldest-first queue also gives. A member ends a word only at a column whose
+byte index is 3, once in every 256 group bytes, so the four members of a macro
+never have more than 4 refills pending.
 
-At depths 2 and 3, the next column of a member lies in the next staging word,
-which is already loaded, and the refilled word is needed only four columns
-(21 requests) later. The read data may then pass one register or a buffer. At
-depth 3 each A_DOUT bit loads 4 members x 3 words, 12 inputs, against the
-fanout limit of 8 of the IHP cells, so it is buffered (R8). Depth 2 loads
-exactly 8.
+Load
+~~~~
 
-A member ends a word only at a column whose byte index is 3, once in every 256
-group bytes. The four members of a macro therefore need at most 4 refills in
-any 256 group bytes, all within the same 64 bytes, so the refill queue never
-holds more than 4 reads.
+In IDLE the refill set is cleared. Staging keeps its old words, which LOAD
+overwrites before any request. LOAD does not use the refill set. A sequencer
+of its own reads words ``req_column`` / 4 to ``req_column`` / 4 +
+``STAGE_DEPTH`` - 1 of every member, one word per macro and cycle, with the
+four macros in step, member by member and slot by slot. Each macro is busy
+for 4 x ``STAGE_DEPTH`` cycles, ahead of any write, and ``stat_ready`` rises
+when the last word has arrived. No request is served in LOAD, so no refill
+competes with the load reads.
 
-In IDLE all slots are empty and the refill queues are cleared. On entry to
-LOAD every member reads its ``STAGE_DEPTH`` words from the start column, 4 x
-``STAGE_DEPTH`` reads for each macro, ahead of any write.
+A write waits behind at most 4 refill reads, or 4 x ``STAGE_DEPTH`` load
+reads. A macro receives at most one byte per line cycle, so a word completes
+at most every 4 line cycles (5.33 core cycles), and at most 3 further words
+complete in that time. The write queue of 4 words therefore never overflows.
+
+Served members
+~~~~~~~~~~~~~~
+
+From the first cycle of LOAD until the group leaves LOAD or RUN, the partition
+keeps the set of members it serves and their SQs as they were on entry. A
+member that leaves LOCK or takes a new SQ in that time keeps its lanes. The
+requests issued before the scheduler sees the change then return every lane
+from exactly one partition, and the stop that follows closes the open frame
+with an error. Outside LOAD and RUN the set follows the members in LOCK whose
+SQ is below 64.
+
+Status
+~~~~~~
+
+The relative status values are computed by four units, one for each lane
+slice, which take the four members of their slice in turn, one per cycle, and
+hold each member's result. The SQ map is gathered over the same round of four
+cycles, and the duplicate check that gives ``stat_sq_fault`` has a register
+stage of its own, because the path from the map to the fault failed setup at
+the slow corner in one stage. ``stat_locked`` rises only after the map and the
+fault have settled, so the scheduler never sees a group that is locked with a
+stale SQ map. The resulting latencies are given under Status in the VCATRX
+interface.
+
+``stat_over`` compares each member's lead with ``LEAD_LIMIT`` in RUN and in
+IDLE. While ``req_cmd`` is ALIGN or LOAD it compares with ``LEAD_LIMIT`` - 4,
+one word lower, so that a lead that grows while the group waits to enter RUN
+is caught before reading starts (see Group control).
+
+Size and STAGE_DEPTH
+~~~~~~~~~~~~~~~~~~~~
+
+``STAGE_DEPTH`` is the package constant ``VCATRX_STAGE_DEPTH`` (1 to 3). It
+was to be chosen as the value whose partition lies nearest the planned 17,000
+cells, and every value must carry 12 bytes per core cycle. Synthesis of the
+present RTL at each depth gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STAGE_DEPTH``
+     - Cells
+     - Registers
+     - Destuffer bytes per cycle (workload run)
+   * - 1
+     - 22,337
+     - 5,100
+     - 12.00
+   * - 2
+     - 22,926
+     - 5,612
+     - 12.00
+   * - 3
+     - 23,364
+     - 6,125
+     - 12.00
+
+Depth 1 is nearest the plan and is the depth of the design. Every depth
+carries the full rate, which the rate check confirms by running the workload
+run at each depth.
+
+No depth reaches the planned size. The partition has about 22,000 cells
+against the plan's 17,000, and the top about 25,000 (24,928 cells, 5,674
+registers) against 16,000. Most of the partition's 5,100 registers are fixed
+by the function: per member the write position, start word, assembly word,
+multiframe fields, counters and staging, and per macro the write queue of 4
+words. The library's flops have no enable, so each bank of them has a clock
+gate instead of a multiplexer per bit. In the top the CRC networks for 12
+bytes per cycle dominate, with the wide records between the packer and the
+output (two 16-byte beats, the word and three frame descriptors in each of
+four entries) and the destuffer's input queue of 8 words.
 
 Top
 ---
@@ -206,8 +293,8 @@ Units
      - register port handshake, request into core_clk, interrupt output
    * - ``reg_hub``
      - core_clk
-     - address decode, top registers, configuration bus to the partitions,
-       alarms
+     - address decode, top registers, counters, configuration bus to the
+       partitions, alarms
    * - ``scheduler``
      - core_clk
      - group state, SQ map check, alignment, read column, credit, requests
@@ -217,44 +304,61 @@ Units
        mask
    * - ``hdlc_destuffer``
      - core_clk
-     - flag, escape and abort on 12 bytes per cycle, compaction
+     - input queue, flag, escape and abort on 12 bytes per cycle, compaction,
+       frame segments
    * - ``frame_packer``
      - core_clk
-     - 16-byte beats, holds back the FCS
+     - 32-byte ring of the open frame, 16-byte beats, holds back the FCS,
+       frame counts
    * - ``fcs32_check``
      - core_clk
      - CRC-32 of each frame
    * - ``axis_output``
      - core_clk
-     - output queue, skid buffer, tkeep, tlast, tuser
+     - record queue, beat register, skid buffer and output register
 
 Group control
 ~~~~~~~~~~~~~
 
 The scheduler moves the group through the states IDLE, ALIGN, LOAD and RUN,
-and broadcasts the state as ``req_cmd``.
+and broadcasts the state as ``req_cmd``. It registers the partitions' status
+once and registers the reductions over the partitions once more, so it acts on
+status two cycles after the partition pins. Every wait below on a new
+``req_column`` is 10 cycles: 6 for the partitions (see Status in the VCATRX
+interface), 2 for these registers, and 2 of margin.
 
 1. IDLE. The scheduler waits for ``CONTROL.enable``, ``stat_locked`` from every
    partition, and an SQ map that is ok (``STATUS[5]``).
 2. ALIGN, step A. It takes *R* = ``stat_ref_word`` of partition 0, broadcasts
-   ``req_column`` = 4 *R* and waits 8 cycles, the status latency and its own
-   registers. The reference brings every member of a legal group inside the
-   window of the relative status values.
+   ``req_column`` = 4 *R* and waits 10 cycles. The reference brings every
+   member of a legal group inside the window of the relative status values.
 3. ALIGN, step B. It computes the start word
    *W*\ :sub:`0` = *R* + max(max\ :sub:`p` ``stat_start_max``,
    min\ :sub:`p` ``stat_commit_min`` + 1), broadcasts ``req_column`` =
-   4 *W*\ :sub:`0` and waits 8 cycles. If any partition reports ``stat_over``,
-   it sets ``ALARM[2]`` and returns to step A. The group stays stopped and no
-   stop is counted, until ``stat_over`` clears or the conditions of IDLE fail.
-4. It waits until min\ :sub:`p` ``stat_commit_min`` >= ``STAGE_DEPTH``, then
-   enters LOAD and waits for ``stat_ready`` from every partition.
+   4 *W*\ :sub:`0` and waits 10 cycles.
+4. Commit wait. It waits until min\ :sub:`p` ``stat_commit_min`` >=
+   ``STAGE_DEPTH``, then enters LOAD and waits for ``stat_ready`` from every
+   partition.
 5. RUN. The read column starts at 4 *W*\ :sub:`0` with SQ 0. A request is
    issued in a cycle when min\ :sub:`p` ``stat_commit_min`` >= ``STAGE_DEPTH``
    + 1 and the destuffer has credit. After each request ``req_sq`` rises by 12
    modulo 64, with the carry into ``req_column``.
 
+``stat_over`` is judged in every state after step A. At the end of step B, in
+the commit wait and in LOAD it means a delay. The scheduler then sets
+``ALARM[2]``, broadcasts ALIGN again and returns to step A. The group stays
+out of RUN and no stop is counted, until ``stat_over`` clears or the
+conditions of IDLE fail.
+In RUN it means an overrun and stops the group. The check before RUN is needed
+because the read column stands still from step B to the end of LOAD while the
+fastest member writes on. Its lead can grow by 4 (``STAGE_DEPTH`` + 1) bytes
+and its write queue, and a lead that passed step B just under the limit would
+otherwise reach it in the first RUN status, stop the group and repeat at every
+realignment. The partition's lower threshold in ALIGN and LOAD covers the
+growth during the status latency.
+
 The extra word of step 5 covers the status latency, during which the column
-advances by at most one word. *W*\ :sub:`0` is the later of two word
+advances by at most 2 bytes. *W*\ :sub:`0` is the later of two word
 boundaries. The first is the latest start word of any member, because a member
 that locked recently, even a fast one, stored nothing before its start word.
 The second is the next word of the slowest member. Step 4 waits until every
@@ -265,8 +369,9 @@ The group stops on any of these causes: a partition not ``stat_locked``, an SQ
 map that is not ok, ``stat_over`` in RUN (an overrun), and ``CONTROL.enable``
 cleared. A stop discards the requests in flight, closes the open output frame
 with ``tlast`` and ``tuser``, clears the destuffer, the packer and (through
-IDLE) the staging, increments ``GROUP_STOPS`` and sets the ``ALARM`` bit of
-each cause. The scheduler then starts again from IDLE.
+IDLE) the refill set, increments ``GROUP_STOPS`` and sets the ``ALARM`` bit of
+each cause. The scheduler holds IDLE for 8 cycles while the pipeline empties
+and then starts again.
 
 Delay window and lead limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -280,18 +385,18 @@ stopped with the delay alarm.
 A member's write overtakes the read side when word *W* overwrites word
 *W* - 256 before that word has been loaded into staging, which happens at a
 lead of about 1,024 + 4 x ``STAGE_DEPTH`` bytes. The lead limit keeps a margin
-of 4 x (2 x ``STAGE_DEPTH`` + 5) bytes below that point (36 bytes at depth 2):
+of 4 x (2 x ``STAGE_DEPTH`` + 5) bytes below that point:
 
   ``LEAD_LIMIT`` = 1,024 - 4 x (``STAGE_DEPTH`` + ``WRITE_QUEUE_DEPTH`` + 1)
 
-A member gains one byte every 5.5 core cycles, so the margin covers the status
+At depth 1 this is 1,000 bytes in RUN, and 996 bytes in ALIGN and LOAD. A
+member gains one byte every 5.5 core cycles, so the margin covers the status
 latency many times over. In steady state the read side trails the slowest
 member by ``STAGE_DEPTH`` + 1 committed words plus the word being assembled and
-the write queue, at most 4 x (``STAGE_DEPTH`` + 6) = 32 bytes at depth 2. A
-member 899 bytes ahead of the slowest then leads by at most 931 bytes against
-the limit of 996. The margin at 48 us is therefore 65 bytes at depth 2, and 73
-and 57 bytes at depths 1 and 3. A delay of 56 us (1,048 bytes) passes the limit
-and raises the delay alarm (R5).
+the write queue, at most 4 x (``STAGE_DEPTH`` + 6) = 28 bytes at depth 1. A
+member 899 bytes ahead of the slowest then leads by at most 927 bytes, which
+leaves 73 bytes to the limit at 48 us. A delay of 56 us (1,048 bytes) passes
+the limit and raises the delay alarm (R5).
 
 Request pipeline
 ~~~~~~~~~~~~~~~~
@@ -330,7 +435,13 @@ it, one cycle inside the limit of 6, which leaves room for one added wire stage
 if placed timing needs it. An assertion in ``vcatrx`` checks the limit. The
 longest path inside the partition is the select feeding the output register:
 from the request register at the north edge to the staging registers at the
-macros and back, up to 1.9 mm of wire each way (R10).
+macros and back (R10).
+
+The latency from the destuffer queue to the AXI4-Stream port is not specified.
+At present a word passes seven registers: the destuffer's decode, compaction
+and word registers, the packer's record, the record queue, the beat register
+and the output register. A byte that is ready to leave therefore reaches the
+port 12 cycles after its request when nothing waits.
 
 Credit
 ~~~~~~
@@ -339,7 +450,7 @@ The destuffer queue holds 8 words of 12 bytes. The scheduler counts the
 requests in flight and issues only while the requests in flight plus the
 queue's entries are fewer than 8, so a request never finds the queue full and
 backpressure never drops a byte. The destuffer takes one word every cycle
-unless the output queue is full.
+unless the output's record queue is full.
 
 HDLC and FCS
 ~~~~~~~~~~~~
@@ -347,30 +458,45 @@ HDLC and FCS
 The destuffer works on 12 bytes per cycle. For each lane it decides whether the
 byte is a flag, an escape, an escaped byte or an abort, and it compacts the
 remaining bytes. The escape state depends on the run of 0x7D bytes before a
-lane, so it is a prefix over the 12 lanes. The state carried to the next word
-(escape pending, in frame, and the packer's fill count) is computed in the same
-cycle, so the destuffer never waits on its own state. The escape state carries
-across member boundaries without any special case, because the stream is the
-group's byte order.
+lane, so it is a prefix over the 12 lanes. The escape state carried to the next
+word is computed in the same cycle, and so is the packer's fill count, so
+neither unit waits on its own state. The escape state carries across member
+boundaries without any special case, because the stream is the group's byte
+order.
 
-The packer builds 16-byte beats and holds back the last four bytes of the open
-frame until a flag shows whether they are the FCS. One word can complete up to
-three beats (a full beat and the last beat of a long frame, and a whole frame of
-five bytes), and the output queue accepts every beat completed in a cycle.
-The FCS check updates the CRC of each frame with that frame's destuffed bytes of
-the word, one word per cycle, and compares the residue at the closing flag. Frame outcomes,
-counters and output rules are defined under Frames in the VCATRX interface.
+The packer keeps the open frame in a 32-byte ring, builds 16-byte beats and
+holds back the last four bytes of the frame until a flag shows whether they
+are the FCS. For each word it writes at most one record into a queue of 4. A
+record carries up to two beats of the frame that the word continues or closes,
+and one beat for each of up to three frames that lie wholly inside the word.
+The output stage takes one beat per cycle. When the record queue is full the
+destuffer and the packer stop, the destuffer's input queue fills, and the
+credit pauses the scheduler. The FCS check updates the CRC of each frame with
+that frame's destuffed bytes of the word, one word per cycle, and compares the
+residue at the closing flag. Frame outcomes, counters and output rules are
+defined under Frames in the VCATRX interface.
 
-An oversize frame is cut at a beat boundary once its length passes
-``MAX_FRAME`` + 4, which is why it ends between ``MAX_FRAME`` and
-``MAX_FRAME`` + 16 bytes.
+The frame limit is checked in two places. Within one word the destuffer
+compares each segment with ``MAX_FRAME`` + 4, and the packer compares the open
+frame's length with the same bound word by word. An oversize frame ends with
+the word in which its length passes ``MAX_FRAME`` + 4, so it delivers between
+``MAX_FRAME`` + 5 and ``MAX_FRAME`` + 16 bytes. Both copies of the limit are
+registered, so a ``MAX_FRAME`` write takes effect one cycle after it is
+performed.
+
+A frame closed by an abort or a group stop delivers every byte that the
+packer holds for it, including bytes of its last four, which may be FCS bytes.
+What a stop delivers depends on how far the frame had passed through the
+pipeline, which is why the interface states only that the bytes are a prefix
+of the frame's destuffed bytes.
 
 The design has no minimum length besides the runt rule. This replaces the
 minimum-length discard first proposed for R6, which silently dropped valid
-short packets (S5 of the design review). The cost is that back-to-back short frames can need more than
-one beat per cycle. A frame of *n* data bytes with its FCS and one flag takes
-*n* + 5 line bytes and ceil(*n* / 16) beats, so at 11.556 line bytes per cycle
-it needs 11.556 x ceil(*n* / 16) / (*n* + 5) beats per cycle:
+short packets (S5 of the design review). The cost is that back-to-back short
+frames can need more than one beat per cycle. A frame of *n* data bytes with
+its FCS and one flag takes *n* + 5 line bytes and ceil(*n* / 16) beats, so at
+11.556 line bytes per cycle it needs 11.556 x ceil(*n* / 16) / (*n* + 5) beats
+per cycle:
 
 .. list-table::
    :header-rows: 1
@@ -396,10 +522,14 @@ it needs 11.556 x ceil(*n* / 16) / (*n* + 5) beats per cycle:
 
 Frames of 1 to 6 and of 17 or 18 data bytes exceed one beat per cycle when they
 follow each other without gaps. Escapes and idle flags lower the rate. Runts
-(1 to 4 bytes) produce no beat and cost nothing. The output queue absorbs short
-bursts, and the credit pauses the scheduler. A sustained burst makes the
+(1 to 4 bytes) produce no beat and cost nothing. The record queue absorbs
+short bursts, and the credit pauses the scheduler. A sustained burst makes the
 members' lead grow until the group stops with an overrun and closes the open
 frame with an error, so no byte is lost without a count.
+
+The frame counts leave the packer as pulses, one word can add several counts
+to one counter in one cycle, and ``reg_hub`` registers them once before its
+adders because they arrive late in the cycle.
 
 Clocks and resets
 -----------------
@@ -440,8 +570,13 @@ two-flop synchronizer ``vcatrx_sync`` and Gray-coded pointers:
      - Method
    * - line FIFO
      - line to core
-     - 8 entries, Gray pointers synchronized both ways, data read only once the
-       write pointer shows it
+     - 8 entries, Gray write pointer synchronized into core_clk, an entry read
+       only once the pointer shows it. The line side writes every cycle with
+       no full check, because the core side reads at 4/3 of the line rate.
+   * - FIFO start
+     - core to line and back
+     - a request level synchronized into line_clk and its echo synchronized
+       back, which hold both pointers at 0 until both sides run
    * - register handshake
      - reg to core and back
      - request and acknowledge levels synchronized, address and data held
@@ -451,20 +586,27 @@ two-flop synchronizer ``vcatrx_sync`` and Gray-coded pointers:
      - ``ALARM & IRQ_ENABLE`` level synchronized
    * - resets
      - each to the others
-     - reset level synchronized, acting as a synchronous clear
+     - through the FIFO start and the handshake levels, acting as a
+       synchronous clear
 
 Resets
 ~~~~~~
 
 Each domain has its own active-low reset, asserted asynchronously. Each level
 synchronizes every reset it uses in ``vcatrx_reset_sync``, which releases after
-two flops. Only a domain's own reset clears its flops asynchronously. Where a
-domain must follow another domain's reset (both sides of the line FIFO and
-both sides of the register handshake), that reset arrives through a two-flop
-synchronizer and clears the logic synchronously, for as long as it is asserted
-and two cycles after. An asynchronous clear from a foreign reset would hit live
-logic at an arbitrary point of its own clock, which a synchronizer cannot make
-safe because it times only the release.
+two flops. Only a domain's own reset clears its flops asynchronously. An
+asynchronous clear from a foreign reset would hit live logic at an arbitrary
+point of its own clock, which a synchronizer cannot make safe because it times
+only the release.
+
+The line FIFO follows both resets through its start handshake. After its own
+reset the core side holds the request low for 16 cycles, so the line side sees
+it fall even after a short reset, and clears its write pointer while the
+synchronized request is low. A line reset clears the line side and its echo,
+and the core side, seeing the echo fall, clears its read pointer and restarts
+frame tracking. Both pointers therefore restart from 0 together, and neither
+side reads stale entries (R3). The register handshake follows the same rule
+in both directions (R4).
 
 .. list-table::
    :header-rows: 1
@@ -474,27 +616,51 @@ safe because it times only the release.
      - Effect
    * - line_rst_n
      - The capture registers and the FIFO write side reset at once. The FIFO
-       read side clears synchronously, and all 16 members of every partition go
-       to HUNT with their positions invalid. Members that were in LOCK set
-       their LOM sticky bits. The partitions report not locked, so a running
-       group stops and closes its open frame. Registers and counters keep their
-       values. After the release, bytes count from the first ``drop_c1``, and
-       the members reacquire lock (at least three H4s, and up to 19 frames
-       until MFI2 and SQ are complete).
+       read side stops, and all 16 members of every partition go to HUNT with
+       their positions invalid. Members that were in LOCK set their LOM
+       sticky bits. The partitions report not locked, so a running group stops
+       and closes its open frame. Registers and counters keep their values,
+       and a preset written until the FIFO runs again is stored but not
+       applied. After the release the drop bus is ignored for a few line
+       cycles and then until the first ``drop_c1`` (see Drop bus in the VCATRX
+       interface), and the members reacquire lock (at least three H4s, and up
+       to 19 frames until MFI2 and SQ are complete).
    * - core_rst_n
      - Every core_clk flop of both levels resets: registers and counters, the
-       group (IDLE), staging, the destuffer, the output (``m_axis_tvalid`` low)
-       and the members (HUNT, sticky bits clear). The FIFO write side clears
-       synchronously in line_clk, and the core side of the register handshake
-       drops its access, which ``reg_port`` repeats after the reset.
+       group (IDLE), staging control, the destuffer, the output
+       (``m_axis_tvalid`` low) and the members (HUNT, sticky bits clear). The
+       FIFO write side clears in line_clk through the start handshake, and the
+       core side of the register handshake drops its access, which
+       ``reg_port`` repeats after the reset.
    * - reg_rst_n
      - ``reg_port`` resets at once (``reg_ack`` and ``reg_irq`` low). The core
        side of the handshake drops its access synchronously. The core_clk
        registers keep their values, and the group keeps running.
 
-A core reset also clears the FIFO's read side and the write side follows it,
-so the two pointers never disagree. This is the fix of R3, and the handshake
-rule is the fix of R4.
+Clock gating
+~~~~~~~~~~~~
+
+The library's flops have no enable, so register banks that load only now and
+then sit behind a clock gate. Every gate is an instance of
+``vcatrx_clock_gate`` (``sg13g2_slgcp_1``), and ``scan_mode`` drives its test
+enable, so that every gated flop shifts in scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 50
+
+   * - Level
+     - Gates
+     - Banks
+   * - partition
+     - 142
+     - FIFO entries (8) and output, per member the H4 counters, multiframe
+       fields, position, start and assembly words, staging and preset fields
+       (7 x 16), write queue entries (16), status results (5)
+   * - top
+     - 16
+     - destuffer queue entries (8) and stage registers, packer ring and
+       record, record queue entries (4) and beat register
 
 Scan
 ~~~~
@@ -503,16 +669,17 @@ The design has two modes, func and shift. In shift the tester drives all three
 clock ports at 25 MHz in phase, ``scan_en`` and ``scan_mode`` are held at 1,
 and the clocks are timed as one synchronous group. ``scan_mode`` bypasses the
 reset synchronizers, so the reset pins reach the flops directly, and it enables
-every clock gate through the test enable of ``vcatrx_clock_gate``
-(``sg13g2_slgcp_1``).
+every clock gate.
 
-Full scan uses the scan flop ``sg13g2_sdfrbp_1``. There are ten chains: chains
-2n and 2n + 1 in partition n, and chains 8 and 9 in the top. The two chains of
-a level are of about equal length. Where a chain passes from one clock tree to
+Full scan replaces each flop with its scan twin (``sg13g2_sdfrbp_1`` or
+``_2``) at the floorplan, so the outline counts their area. There are ten
+chains: chains 2n and 2n + 1 in partition n, and chains 8 and 9 in the top. The
+two chains of a level are of equal length within one flop (2,726 and 2,727 in
+the first placed partition). Where a chain passes from one clock tree to
 another (line_clk to core_clk in a partition, core_clk to reg_clk in the top),
-it goes through a lockup latch. The chains are stitched by location after the
-first global placement, and no chain ends on the first stage of a
-synchronizer.
+it goes through a lockup latch (``sg13g2_dllrq_1``). The chains are stitched in
+a serpentine order over bands of the die after global placement, and no chain
+ends on the first stage of a synchronizer.
 
 Floorplan
 ---------
@@ -521,18 +688,27 @@ Partition
 ~~~~~~~~~
 
 Utilization is the area of the placed standard cells and macros over the core
-area, on the final database. The first estimate of the partition is 440,000 um2
-of standard cells after scan, clock tree and repair, plus 4 x 416.64 x 336.46 =
-560,731 um2 of SRAM. At 52% that needs 1,924,000 um2. A rectangle 1.5 times as
-tall as wide then has a width of sqrt(1,924,000 / 1.5) = 1,133 um. On the site
-grid (0.48 x 3.78 um) the outline is 1,132.8 x 1,701.0 um (2,360 sites by 450
-rows), at 51.9%. The core fills the outline, because the partition has no
-power ring. The outline is recomputed from the first placed netlist and fixed
-at RTL freeze.
+area, on the final database. The outline follows the synthesized netlist. The
+floorplan adds the exact area of the scan flops to the cell area, allows 20%
+more for the clock tree, repair and hold padding, adds the four macros and
+divides by 52%. A rectangle 1.5 times as tall as wide then gives the width,
+which is rounded up to the site grid (0.48 x 3.78 um) and is never less than
+two macros and a corridor of 250 um. The core stops one row short of the
+north and south edges, so the rails stay inside the outline.
 
-The four macros sit in the corners, flush with the west and east edges. Their
-pins are all on one long edge, which faces the central logic band. Each macro
-has a halo of 20 um.
+The first placed netlist has 426,725 um2 of cells and 108,840 um2 of scan
+increase. With the allowance and 560,731 um2 of SRAM the core needs
+2,314,248 um2, which gives a width of 1,242.1 um. The outline is
+1,242.24 x 1,863.54 um (2,588 sites, 491 rows and one row at each edge), and
+the core of 1,242.24 x 1,855.98 um is filled to 52.2% with the allowance.
+These are the figures of the first placed netlists, which were synthesized
+at ``STAGE_DEPTH`` 2. The outline is recomputed from the netlist and fixed at
+RTL freeze.
+
+The four macros sit in the corners of the core, flush with the west and east
+edges. Their pins are all on one long edge, which faces the central logic band.
+Each macro has a halo of 10 um, narrowed to 4 um on its pin edge so that the
+read data registers sit right at the pins.
 
 .. list-table::
    :header-rows: 1
@@ -547,35 +723,35 @@ has a halo of 20 um.
    * - 0
      - 0
      - SW
-     - (0, 0)
+     - (0, 3.78)
      - MX
      - north
    * - 1
      - 1
      - SE
-     - (716.16, 0)
+     - (825.60, 3.78)
      - MX
      - north
    * - 2
      - 2
      - NW
-     - (0, 1,360.8)
+     - (0, 1,523.30)
      - R0
      - south
    * - 3
      - 3
      - NE
-     - (716.16, 1,360.8)
+     - (825.60, 1,523.30)
      - R0
      - south
 
-The north macros sit on row 360, 3.7 um below the north edge, to stay on the
-row grid. The logic band between the halos runs from 356.5 to 1,340.8 um, 984
-um tall. Between the two macros of a pair a corridor of 1,132.8 - 2 x 416.64 =
-299.5 um reaches the edge, 259.5 um wide inside the halos. The drop bus enters
-through the south corridor, and every other signal leaves through the north
-corridor, so no signal crosses a macro. The registers at the ports are placed
-in the corridors, and the staging registers sit at the macros' pin edges.
+The logic band between the pin-edge halos runs from 344.2 to 1,519.3 um,
+1,175 um tall. Between the two macros of a pair a corridor of 1,242.24 - 2 x
+416.64 = 408.96 um reaches the edge, 388.96 um wide inside the halos, and a
+partial blockage holds the cells in each corridor to 50% density. The drop bus
+enters through the south corridor, and every other signal leaves through the
+north corridor, so no signal crosses a macro. The registers at the ports are
+placed in the corridors.
 
 .. list-table::
    :header-rows: 1
@@ -586,20 +762,27 @@ in the corridors, and the staging registers sit at the macros' pin edges.
      - Placement
    * - south
      - 41
-     - drop bus, in the south corridor, on Metal2 and Metal4
+     - drop bus, within x = 426.64 to 815.60 um, on Metal2 and Metal4
    * - north
      - 342
      - clocks, resets, ``req_*``, ``rd_*``, ``stat_*``, ``cfg_*``, ``scan_*``,
-       in the north corridor, alternating Metal2 and Metal4 every second track
-       (0.96 um on each layer), 164 um wide
+       within x = 426.64 to 815.60 um, on Metal2 and Metal4, at least two
+       tracks apart
 
 Top
 ~~~
 
-Four partitions and three channels of 20 um make 4 x 1,132.8 + 3 x 20 =
-4,591.2 um. The top is 4,600 x 2,300 um, twice as wide as tall, which leaves a
-strip of 599 um above the partitions for the top's own logic. The partitions
-abut the south edge, unmirrored (R0), with partition 0 at the west edge:
+Four partitions and three channels of 20 um make the width, 4 x 1,242.24 +
+3 x 20 = 5,028.96 um. The partitions abut the south edge, unmirrored (R0), with
+``u_line0`` at the west edge and a pitch of 1,262.24 um. Above them lies the
+strip for the top's own logic, and the die is made a whole number of rows tall
+at a set ratio of height to width, with one row kept free at the north edge.
+At a ratio of 0.5 the first placed netlists gave 5,028.96 x 2,517.48 um and a
+strip 654 um tall. The router could not close the east-west wiring through
+that strip, so the ratio is now 0.52, which gives 5,028.96 x 2,615.76 um with
+the same partition and a strip of 752 um. The top's 464,824 um2 of cells and
+113,251 um2 of scan increase fill 15.4% of it. These figures are fixed at RTL
+freeze, with those of the partition.
 
 .. list-table::
    :header-rows: 1
@@ -610,28 +793,28 @@ abut the south edge, unmirrored (R0), with partition 0 at the west edge:
      - North corridor (um)
    * - 0
      - (0, 0)
-     - 436.6 to 696.2
+     - 426.64 to 815.60
    * - 1
-     - (1,152.8, 0)
-     - 1,589.4 to 1,849.0
+     - (1,262.24, 0)
+     - 1,688.88 to 2,077.84
    * - 2
-     - (2,305.6, 0)
-     - 2,742.2 to 3,001.8
+     - (2,524.48, 0)
+     - 2,951.12 to 3,340.08
    * - 3
-     - (3,458.4, 0)
-     - 3,895.0 to 4,154.6
+     - (3,786.72, 0)
+     - 4,213.36 to 4,602.32
 
 The scheduler, crossbar and destuffer sit at the centre of the strip, near
-x = 2,300 um. From there a request runs about 1,730 um across and 300 um down
-to the north corridor of partition 0 or 3, about 2.0 mm, and about 0.9 mm to
-partitions 1 and 2. The top routes no signal over a partition, because the
-partitions use Metal1 to Metal5.
+x = 2,500 um. From there a request runs 1.7 to 2.1 mm across to the north
+corridor of partition 0 or 3, and under 1 mm to partitions 1 and 2.
+The top routes no signal over a partition, because the partitions use Metal1
+to Metal5, and the channels hold no rows.
 
 The process monitor keep-out (250 x 250 um) stands against the partition row
-over the east half of partition 2, east of its north corridor, from (3,150,
-1,701) to (3,400, 1,951). It holds no cells and no routing below TopMetal1. It
-leaves 148 um to partition 2's corridor and 38 um to the partition's east edge,
-and partition 3's request and return buses pass north of it.
+at the east edge of ``u_line2``, from (3,516.72, 1,863.54) to
+(3,766.72, 2,113.54) um. It holds no cells, no rows and no routing on Metal1
+to Metal5. It lies 176.64 um east of partition 2's north corridor, and
+partition 3's request and return buses pass north of it.
 
 .. list-table::
    :header-rows: 1
@@ -640,51 +823,84 @@ and partition 3's request and return buses pass north of it.
    * - Edge
      - Pins
    * - north
-     - AXI4-Stream (148 pins), ``core_clk`` and ``core_rst_n``, centred near
-       x = 2,300 um, on Metal2 and Metal4
+     - AXI4-Stream (148 pins), ``core_clk`` and ``core_rst_n``, within the
+       middle 800 um of the edge, on Metal2 and Metal4
    * - west
      - register port (84 pins), ``reg_clk``, ``reg_rst_n`` and scan (22
-       pins), in the strip (y above 1,701 um), on Metal3 and Metal5
+       pins), from 20 um above the partitions to 20 um below the north edge
    * - south
-     - each drop bus on the pins of its partition, in that partition's south
-       corridor, and ``line_clk`` and ``line_rst_n`` in the channel between
-       partitions 1 and 2
+     - each drop bus exactly on the pins of its partition, and ``line_clk``
+       and ``line_rst_n`` in the channel between partitions 1 and 2
 
-The partitions buffer every port, so a top-level drop port drives the
-partition's input buffer directly.
+The drop nets are left untouched by repair at the top, and the partition's
+own input buffer is their first cell.
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
 
+Signals use Metal1 to Metal5 at both levels. VDD! and VDDARRAY! of the SRAMs
+both join VDD.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 20 50
+   :widths: 12 16 10 10 10 30
 
    * - Level
-     - Signals
-     - Grid
+     - Layer
+     - Width (um)
+     - Pitch (um)
+     - Offset (um)
+     - Use
    * - partition
-     - Metal1 to Metal5
-     - Metal1 rails on every row, Metal5 straps (horizontal) over the macros,
-       TopMetal1 stripes (vertical), which are the partition's supply pins
+     - Metal1
+     - 0.44
+     - row
+     -
+     - rails on every row
+   * - partition
+     - Metal5
+     - 2.0
+     - 20.0
+     - 5.0
+     - straps over each macro, joining its Metal4 supply pins to TopMetal1
+   * - partition
+     - TopMetal1
+     - 5.0
+     - 75.6
+     - 20.0
+     - stripes over the full height, the partition's supply pins
    * - top
-     - Metal1 to Metal5
-     - Metal1 rails in the strip, TopMetal1 stripes outside the partitions,
-       TopMetal2 stripes (horizontal) over the whole die, joined to the
+     - Metal1
+     - 0.44
+     - row
+     -
+     - rails in the strip
+   * - top
+     - TopMetal1
+     - 3.5
+     - 74.25
+     - 61.49
+     - stripes in the strip and the channels, stopping at the partitions
+   * - top
+     - TopMetal2
+     - 5.0
+     - 75.6
+     - 20.0
+     - stripes over the whole die, the top's supply pins, joined to the
        partitions' TopMetal1 pins
 
-The SRAMs bring their supplies on vertical Metal4 stripes. VDD! covers only the
-38.8 um of each macro next to its pin edge and VDDARRAY! the rest, so the Metal5
-straps over a macro must include at least one VDD strap across that band, and
-both pins join the one VDD net. In the logic band the Metal1 rails connect to
-TopMetal1 through via stacks, and Metal5 stays free for signals.
+Each VDD and VSS pair of stripes has a spacing of 5.0 um on TopMetal1 of the
+partition and TopMetal2, and 2.0 um on TopMetal1 of the top and Metal5. The
+top's TopMetal1 pitch divides the partition pitch (1,262.24 / 17), so one pair
+runs down every channel, 5.5 um from the partitions on each side. In the logic
+band the Metal1 rails connect to TopMetal1 through via stacks, and Metal5 stays
+free for signals.
 
 The static IR drop limit of 36 mV (3% of 1.2 V) is split between the levels
 because their drops add: 2.0% (24 mV) in the partition and 1.0% (12 mV) in the
 top. The partition gets the larger share because its current flows through
 thin Metal5 and Metal1, while the top's thick TopMetal2 feeds the partitions
-from supply points over the whole die. Strap widths and pitches are set by the
-first static IR analysis with the activity of the workload run.
+from supply points over the whole die.
 
 Clocking
 ~~~~~~~~
@@ -747,15 +963,15 @@ those of the requirements:
      - shift
      - 10.0
 
-The partition's budgets follow from them. A drop pin of the partition is the
-drop port of the top, so it keeps 5.1 ns. The core_clk pins join registers of
-the two levels, and the top's share of the cycle carries the long wires of the
-strip (up to 2 mm) while the partition has its port registers at the pins. Of
-the 9.645 - 0.29 = 9.355 ns, the partition therefore keeps about 2.5 ns for its
-buffer and register, and the top gets the rest as the partition's input and
-output delay of 6.8 ns. In shift the top adds up to about 4.3 mm of wire from
-the west edge to partition 3 on top of the tester's 10 ns, so the partition's scan
-ports get 20 ns of the 40 ns period.
+The partition's budgets follow from them. A drop pin of the partition sits
+behind the top's drop port, its buffer and a short wire from the die edge, so
+it gets the top's 5.1 ns plus 0.4 ns. The core_clk pins join registers of the
+two levels. The top keeps 4.5 ns of each cycle for its side of such a path:
+about 0.5 ns from clock to output, 1.0 ns for up to 2 mm of buffered wire at
+the slow corner, 1.0 ns for the fan-out to four partitions and the skew between
+the levels, and 2.0 ns for detours around the keep-out. That leaves the
+partition 9.645 - 0.29 - 4.5 = 4.86 ns for a register at its north edge. In
+shift every partition port has the tester's 10 ns.
 
 .. list-table::
    :header-rows: 1
@@ -767,30 +983,33 @@ ports get 20 ns of the 40 ns period.
      - Output delay (ns)
    * - ``drop_*``
      - func
-     - 5.1
+     - 5.5
      -
    * - ``req_*``, ``cfg_*`` in, ``rd_*``, ``stat_*``, ``cfg_*`` out
      - func
-     - 6.8
-     - 6.8
-   * - ``scan_*``
+     - 4.5
+     - 4.5
+   * - every port
      - shift
-     - 20.0
-     - 20.0
+     - 10.0
+     - 10.0
 
 Resets and crossings are not false paths. Each is bounded by
-``set_max_delay -ignore_clock_latency`` with the hold check removed: a crossing
-at the shorter of the two periods, so that Gray pointer bits settle within one
-cycle of either clock, and a reset input at one period of the clock that
-receives it. The top's clock tree is balanced against the partitions' insertion
-delay from their timing views, because the partitions' port registers and the
-top's registers meet on the paths above.
+``set_max_delay -ignore_clock_latency`` to 9.6 ns, just under one core_clk
+period, with the hold check removed. That keeps the Gray pointer bits within
+one capture edge of each other and the qualified words ahead of the level that
+qualifies them, and it keeps a reset's release within one cycle of every
+synchronizer clock. The top's clock tree is balanced against the partitions'
+insertion delay from their timing views, because the partitions' port
+registers and the top's registers meet on the paths above.
 
 The SRAM inputs need 0.34 ns (A_ADDR) and 0.36 ns (A_DIN) of hold at the fast
 corner, plus 50 ps of uncertainty, against 0.13 to 0.17 ns of clock-to-output,
-so each timed input gets about 0.25 ns of delay (R9). The timed inputs are
-A_ADDR (10), A_DIN (32), A_MEN, A_WEN and A_REN, 45 per macro and 180 per
-partition. A_BM, A_DLY and the BIST inputs are constant and have no path.
+so each timed input needs about 0.25 ns of delay (R9). Hold repair of the
+partition therefore uses an uncertainty of 0.15 ns at the SRAM inputs. The
+timed inputs are A_ADDR (10), A_DIN (32), A_MEN, A_WEN and A_REN, 45 per macro
+and 180 per partition. A_BM, A_DLY and the BIST inputs are constant and have no
+path.
 
 sky130 reference
 ----------------
@@ -813,8 +1032,11 @@ Verification
 
 The testbench drives all four drop buses, checks every delivered packet
 against a reference model in SystemVerilog, and checks the counters and alarms
-of each run. The protocol models of alignment and of the request pipeline, and
-what they leave out, are described in their own chapter. The runs are:
+of each run. Every run checks the first packet after each alignment, and the
+counters are compared with the delivered frames once the output is idle. The
+protocol models of alignment and of the request pipeline, and what they leave
+out, are described in Protocol models. The runs are named with
+``+test=NAME``:
 
 .. list-table::
    :header-rows: 1
@@ -824,38 +1046,35 @@ what they leave out, are described in their own chapter. The runs are:
      - Content
    * - workload
      - all 64 members at line rate with 48 us of differential delay and random
-       packets. A backlogged window prints ``FIGURE destuffer_bytes_per_cycle``,
-       which must be 12, and the run gives the activity for power.
+       packets, positions wrapping through the modulus, the four members of
+       one macro on consecutive SQs, presets of a fast member in RUN and in
+       the ALIGN wait that follows, and a short stall of ``m_axis_tready``. A
+       backlogged window prints ``FIGURE destuffer_bytes_per_cycle``, which
+       must be 12, and the run gives the activity for power.
    * - caught_up
-     - the read side caught up with the slowest member, with no backlog
-   * - line_reset
-     - ``line_rst_n`` alone in mid-traffic, then an access in the first cycle
-       after the reset ends
+     - the read side caught up with the slowest member and ``m_axis_tready``
+       low one cycle in ten, a ``reg_rst_n`` during a register write, a stall
+       long enough for an overrun stop and realignment with no packet
+       replayed, and a ``line_rst_n`` in mid-traffic with a preset written
+       right after it, members that reacquire from H4 alone, a wrong preset
+       and a member without a complete MFI2
    * - core_reset
-     - ``core_rst_n`` alone in mid-traffic and during a register access, then
-       a write and a read-back in the first cycle after the reset ends
-   * - reg_reset
-     - ``reg_rst_n`` alone during a register access, then a write and a
-       read-back in the first cycle after the reset ends
-   * - lom
-     - loss of multiframe forced on one member in the middle of a packet
-   * - sq_fault
-     - two members with the same SQ, and an SQ of 64 or more
+     - ``core_rst_n`` during a register write (the write acts after the
+       reset), and an access in the first cycle after a core reset
+   * - lom_sq
+     - one member falls silent in the middle of a packet (overrun stop, then
+       loss of multiframe), relocks with another member's SQ, then an SQ of
+       70, then both SQs set right
    * - delay
-     - exactly 48 us (no alarm, every packet), 56 us (delay alarm), and one
-       member seven frames late (delay alarm, the group stays stopped)
-   * - stall
-     - ``m_axis_tready`` low long enough for an overrun stop, then
-       realignment with no packet replayed
+     - a lead 6 bytes under ``LEAD_LIMIT`` (the group stays out of RUN with
+       the delay alarm and no stop), 56 us of delay (delay alarm), and one
+       member seven frames late (delay alarm, no frame delivered)
    * - hdlc
-     - escapes across word and member boundaries, aborts, oversize frames and
-       FCS errors
-   * - short_frames
-     - back-to-back frames of 1 to 6, 17 and 18 data bytes, and runts
-   * - presets
-     - presets, a preset against an H4 in the same cycle, and a fast member
-       that locks after the others
+     - dense escapes across word and member boundaries, FCS errors, aborts,
+       runts, empty frames and oversize frames at ``MAX_FRAME`` 200, then
+       back-to-back short frames at line rate, then ``MAX_FRAME`` 2 with
+       frames of 5 to 10 bytes that are delivered or cut inside one word
 
-Every run checks the first packet after each alignment. The rate is checked at
-``STAGE_DEPTH`` 1, 2 and 3 by running the workload and caught_up runs with
-``VCATRX_STAGE_DEPTH`` defined to each value.
+The rate check runs the workload at ``STAGE_DEPTH`` 1, 2 and 3, with
+``VCATRX_STAGE_DEPTH`` defined to each value, and holds each to 12 bytes per
+core cycle.

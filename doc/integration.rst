@@ -1,0 +1,127 @@
+VCATRX integration notes
+========================
+
+VCATRX is delivered as one hard top level, ``vcatrx``, that contains four
+copies of the hardened partition ``vcatrx_line``. Chip integration places the
+top as a macro, feeds its supplies from TopMetal2 and connects its pins as the
+VCATRX interface describes. This page lists what the integrator needs beyond
+the interface.
+
+Hand-off views
+--------------
+
+``make`` builds every view from the repository and the installed tools. The
+views are written under ``build/`` and are never committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - View
+     - Partition ``vcatrx_line``
+     - Top ``vcatrx``
+   * - Netlist
+     - ``build/synth/vcatrx_line/vcatrx_line.v`` (synthesized), final netlist
+       from the routed database
+     - ``build/synth/vcatrx/vcatrx.v`` (synthesized, partition as a black
+       box), final netlist from the routed database
+   * - Layout
+     - ``build/pnr/vcatrx_line/final.def`` and ``final.gds``
+     - ``build/pnr/vcatrx/final.def`` and ``final.gds`` (partition GDS merged)
+   * - Abstract
+     - ``build/pnr/vcatrx_line/vcatrx_line.lef``
+     - written from the routed top
+   * - Timing views
+     - ``vcatrx_line_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``,
+       ``_fast_1p32V_m40C.lib``, each written in a session of its own from an
+       SDC without driving cells
+     - as for the partition
+   * - Parasitics
+     - SPEF for the slow and fast corners, extracted with the PDK's rules
+     - as for the partition
+   * - Constraints
+     - ``constraints/vcatrx_line_func.sdc``, ``vcatrx_line_shift.sdc``
+     - ``constraints/vcatrx_func.sdc``, ``vcatrx_shift.sdc``
+
+Figures that rest on the SRAM's Liberty views are estimates in the sense of
+the macro's datasheet. The SRAM has slow, typical and fast views (the fast
+view is characterized at -55 C, the cells at -40 C).
+
+Clocks and resets
+-----------------
+
+The three clocks are asynchronous to each other and reach the top as plain
+ports. ``core_clk`` (103.68 MHz) must come from a source at 4/3 of the line
+rate or faster, because the read side's 3.85% headroom over the line depends
+on it. ``line_clk`` (77.76 MHz) is the drop-bus clock of all four ports and
+must be the clock that the drop buses are launched with. ``reg_clk`` (50 MHz)
+only clocks the register port.
+
+Each reset is an asynchronous active-low input that may be asserted at any
+time and must be held for at least three cycles of its own clock. The design
+synchronizes every reset in each domain that uses it. A reset of one domain
+alone is safe: the other domains see it through synchronizers and clear only
+their side of each crossing. After any reset the group realigns without
+software, once every member is locked again. A line reset returns the
+members of every partition to hunting, and a core reset also clears the
+registers, so presets must then be written again where they are used.
+
+Budgets at the pins
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Pins
+     - Budget
+     - Meaning
+   * - ``drop*``
+     - 5.1 ns
+     - input delay after ``line_clk`` at the top's pins
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - 9.0 ns
+     - input delay after ``reg_clk``
+   * - ``reg_ack``, ``reg_rdata``, ``reg_irq``
+     - 9.0 ns
+     - output delay before ``reg_clk``
+   * - ``m_axis_tready``
+     - 4.8 ns
+     - input delay after ``core_clk``
+   * - ``m_axis_t*`` outputs
+     - 4.8 ns
+     - output delay before ``core_clk``
+   * - every pin in ``shift``
+     - 10 ns
+     - tester budget at 25 MHz
+
+Budgets count from the mean clock arrival at the registers behind the pins.
+The design drives and expects a load of 10 fF and a driver no stronger than
+``sg13g2_buf_2`` on each pin.
+
+Floorplan and pins
+------------------
+
+The drop bus of port n enters on the south edge inside the span of
+``u_line``\ n. AXI4-Stream leaves at the centre of the north edge, where
+``core_clk`` and ``core_rst_n`` also enter. The register port, ``reg_clk``,
+``reg_rst_n`` and the scan pins are on the west edge. ``line_clk`` and
+``line_rst_n`` enter on the south edge in the centre channel. Signals use
+Metal1 to Metal5 only. The supply grid of the top is on TopMetal1 and
+TopMetal2, and TopMetal2 carries the supply pins.
+
+The keep-out for the process monitor stands north of ``u_line2`` against the
+partition row. It holds no cells and no routing below TopMetal1, so the
+monitor and its wiring may use Metal1 to Metal5 there.
+
+Test
+----
+
+Scan has ten chains, two in each partition and two in the top, each with its
+own ``scan_in`` and ``scan_out`` pin. In ``shift`` mode the tester drives all
+three clocks at 25 MHz in phase and holds ``scan_en`` and ``scan_mode`` at 1.
+``scan_mode`` at 1 bypasses the reset synchronizers and enables every clock
+gate. In functional use both pins must be tied to 0. A chain passes from one
+clock tree to another only through a lockup latch.
+
+The SRAMs' BIST ports are tied inactive, and ``A_DLY`` is tied to 1.
