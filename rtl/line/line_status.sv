@@ -2,6 +2,7 @@ module line_status (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_mode,
+  input  logic [1:0]        command,
   input  logic [23:0]       column,
   input  logic [15:0]       member_locked,
   input  logic [15:0]       member_valid,
@@ -64,7 +65,7 @@ module line_status (
   logic [11:0] column_low_word;
   logic [15:0] active;
   logic [15:0] active_seen;
-  logic [2:0] settle_count;
+  logic [3:0] settle_count;
   logic settled;
   logic [15:0] counted;
   logic [15:0] high_sq;
@@ -79,7 +80,12 @@ module line_status (
   logic [4:0] counted_gathered;
   logic high_gathered;
   logic round_clk;
-  logic [6:0] map_total;
+  logic [3:0][4:0] map_quarter;
+  logic [3:0][4:0] map_count;
+  logic [4:0] counted_staged;
+  logic high_staged;
+  logic lead_early;
+  logic signed [11:0] lead_word;
   logic [1:0] turn;
   logic [10:0] unit_commit [4];
   logic [10:0] unit_start [4];
@@ -93,6 +99,11 @@ module line_status (
   logic [10:0] start_max;
   logic [21:0] reference_word;
   logic [21:0] reference_step;
+
+  // Outside RUN the lead limit is one word lower, so that a lead that grows
+  // while the group waits to enter RUN is caught before reading starts.
+  assign lead_early = (command == CMD_ALIGN) | (command == CMD_LOAD);
+  assign lead_word = lead_early ? 12'(LEAD_LIMIT / 4 - 1) : 12'(LEAD_LIMIT / 4);
 
   assign column_high = column[23:14];
   assign column_low_word = column[13:2];
@@ -150,8 +161,8 @@ module line_status (
     assign upper = position[1:0] >= column[1:0];
     assign unit_over[lane] = member_valid[member]
                            & (~word_class[1]
-                              | (word_folded > 12'(LEAD_LIMIT / 4))
-                              | ((word_folded == 12'(LEAD_LIMIT / 4)) & upper)
+                              | (word_folded > lead_word)
+                              | ((word_folded == lead_word) & upper)
                               | (word_folded < -12'(WINDOW_WORDS))
                               | ((word_folded == -12'(WINDOW_WORDS)) & ~upper));
 
@@ -265,14 +276,16 @@ module line_status (
     end
   end
 
+  // The map is counted in quarters and registered before the compare, to
+  // keep the count off the path that sets the fault.
   always_comb begin
-    map_total = '0;
+    map_quarter = '0;
     for (int s = 0; s < 64; s++) begin
-      map_total = map_total + 7'(stat_sq_map[s]);
+      map_quarter[s / 16] = map_quarter[s / 16] + 5'(stat_sq_map[s]);
     end
   end
 
-  // The map and fault need up to 8 cycles to follow a change of the locked
+  // The map and fault need up to 9 cycles to follow a change of the locked
   // members, so stat_locked rises only once they have, to avoid a false SQ
   // fault at the scheduler. It still falls in the cycle after a member drops.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -284,18 +297,31 @@ module line_status (
       if (active != active_seen) begin
         settle_count <= '0;
       end else if (!settled) begin
-        settle_count <= settle_count + 3'd1;
+        settle_count <= settle_count + 4'd1;
       end
     end
   end
 
-  assign settled = (settle_count == 3'd7) & (active == active_seen);
+  assign settled = (settle_count == 4'd8) & (active == active_seen);
 
   // member 0 commit word, wrapped below zero
   assign reference_step = 22'(member_pending[0]) + 22'd1;
   assign reference_word = (member_position[0][23:2] < reference_step)
                         ? member_position[0][23:2] + 22'(WORD_MODULUS) - reference_step
                         : member_position[0][23:2] - reference_step;
+
+  // fault stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_count <= '0;
+      counted_staged <= '0;
+      high_staged <= 1'b0;
+    end else begin
+      map_count <= map_quarter;
+      counted_staged <= counted_members;
+      high_staged <= high_seen;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -306,7 +332,8 @@ module line_status (
     end else begin
       stat_locked <= (&active) & settled;
       // two members on one SQ leave fewer map bits than counted members
-      stat_sq_fault <= high_seen | (7'(counted_members) != map_total);
+      stat_sq_fault <= high_staged
+                     | (counted_staged != map_count[0] + map_count[1] + map_count[2] + map_count[3]);
       stat_ref_word <= reference_word;
       stat_alarm <= |lom;
     end

@@ -251,6 +251,7 @@ module vcatrx_line (
     .clk(core_clk),
     .rst_n(core_reset_n),
     .scan_mode(scan_mode),
+    .command(command),
     .column(column),
     .member_locked(member_locked),
     .member_valid(member_valid),
