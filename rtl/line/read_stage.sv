@@ -3,6 +3,7 @@ module read_stage #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              reset_pin_n,
   input  logic              scan_mode,
   input  logic [1:0]        command,
   input  logic [7:0]        column_word,
@@ -119,7 +120,7 @@ module read_stage #(
       end
     end
 
-    one_refill: assert property (@(posedge clk) disable iff (!rst_n) (fresh & pending) == 4'd0);
+    one_refill: assert property (@(posedge clk) disable iff (!reset_pin_n || !rst_n) (fresh & pending) == 4'd0);
   end
 
   // Staging is a shift chain per member. Every landing word enters the last

@@ -178,9 +178,12 @@ module vcatrx_line (
     .out_mfi(mfi_value)
   );
 
+  // The assertions also take the reset pin, because a synchronized reset holds
+  // no known value before its first clock edge.
   write_assembler u_write (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .reset_pin_n(core_rst_n),
     .scan_mode(scan_mode),
     .clear(clear),
     .in_valid(mfi_valid),
@@ -235,6 +238,7 @@ module vcatrx_line (
   read_stage u_stage (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .reset_pin_n(core_rst_n),
     .scan_mode(scan_mode),
     .command(command),
     .column_word(column[9:2]),

@@ -1,6 +1,7 @@
 module write_assembler (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              reset_pin_n,
   input  logic              scan_mode,
   input  logic              clear,
   input  logic              in_valid,
@@ -240,7 +241,7 @@ module write_assembler (
       end
     end
 
-    queue_room: assert property (@(posedge clk) disable iff (!rst_n) lane_push[macro] |-> (queue_count[macro] != 3'd4) || pop[macro]);
+    queue_room: assert property (@(posedge clk) disable iff (!reset_pin_n || !rst_n) lane_push[macro] |-> (queue_count[macro] != 3'd4) || pop[macro]);
   end
 
 endmodule

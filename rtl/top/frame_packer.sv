@@ -3,6 +3,7 @@ module frame_packer
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               reset_pin_n,
   input  logic               flush,
   input  logic               advance,
   input  logic               scan_mode,
@@ -274,7 +275,7 @@ module frame_packer
   end
 
   rotation_in_step: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!reset_pin_n || !rst_n)
     word_valid |-> rotation == position + {1'b0, word_count} + 5'd20
   );
 
@@ -299,7 +300,7 @@ module frame_packer
   end
 
   head_copies_in_step: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!reset_pin_n || !rst_n)
     head_copy == {4{head}}
   );
 

@@ -3,6 +3,7 @@ module hdlc_destuffer
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   reset_pin_n,
   input  logic                   flush,
   input  logic                   advance,
   input  logic                   scan_mode,
@@ -88,7 +89,7 @@ module hdlc_destuffer
 
   // the scheduler's credit keeps a full queue from being written
   queue_overflow: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!reset_pin_n || !rst_n)
     !(in_valid && queue_count == 4'(QUEUE_DEPTH) && !pop)
   );
 

@@ -407,9 +407,12 @@ module vcatrx
   logic [2:0]         abort_count;
   logic [1:0]         oversize_count;
 
+  // The assertions also take the reset pin, because a synchronized reset holds
+  // no known value before its first clock edge.
   hdlc_destuffer u_hdlc_destuffer (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .reset_pin_n    (core_rst_n),
     .flush          (flush),
     .advance        (advance_destuffer),
     .scan_mode      (scan_mode),
@@ -460,6 +463,7 @@ module vcatrx
   frame_packer u_frame_packer (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
+    .reset_pin_n        (core_rst_n),
     .flush              (flush),
     .advance            (advance_packer),
     .scan_mode          (scan_mode),
@@ -541,7 +545,7 @@ module vcatrx
   // a request leaves the crossbar into the destuffer queue four cycles after
   // the request register, so it is queued by cycle 5. A stop discards it.
   request_to_queue: assert property (
-    @(posedge core_clk) disable iff (!core_reset_n || flush)
+    @(posedge core_clk) disable iff (!core_rst_n || !core_reset_n || flush)
     $past(req_valid, 4) |-> word_in_valid
   );
 
