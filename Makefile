@@ -6,6 +6,8 @@ BUILD ?= build
 all: test
 
 -include tools/tools.mk
+-include tools/pnr.mk
+-include tools/sim.mk
 -include tb/tb.mk
 -include model/model.mk
 -include flow/flow.mk
@@ -13,3 +15,31 @@ all: test
 
 clean:
 	rm -rf $(BUILD)/*
+
+# continuous integration: function, layout through placement, equivalence and early sign-off
+CI_OUT := $(BUILD)/ci
+SIGNOFF ?= signoff
+PLACEMENT_CHECK = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 CHECK_REPORTS=$(CI_OUT) openroad -exit -no_splash scripts/placement_checks.tcl
+
+.PHONY: ci ci-function ci-layout ci-early
+
+ci: ci-function ci-layout ci-early
+
+ci-function:
+	@mkdir -p $(CI_OUT)
+	$(SIGNOFF) run signoff/vcatrx.toml --only lock,design,bench,mutants --out $(CI_OUT)/vcatrx-function
+	$(SIGNOFF) run signoff/vcatrx_line.toml --only lock,design,bench --out $(CI_OUT)/vcatrx_line-function
+
+ci-layout: synth place
+	@mkdir -p $(CI_OUT)
+	CHECK_DEF=$(BUILD)/pnr/vcatrx_line/3_gplace.def CHECK_SDC=constraints/vcatrx_line_func.sdc CHECK_TOP=vcatrx_line \
+	  $(PLACEMENT_CHECK)
+	CHECK_DEF=$(BUILD)/pnr/vcatrx/3_gplace.def CHECK_SDC=constraints/vcatrx_func.sdc CHECK_TOP=vcatrx \
+	  CHECK_LEFS=$(BUILD)/pnr/vcatrx_line/vcatrx_line.lef CHECK_LIBS=$(BUILD)/pnr/vcatrx_line/vcatrx_line_slow_1p08V_125C.lib \
+	  $(PLACEMENT_CHECK)
+	$(MAKE) floorplan-check
+	$(MAKE) eq-line-placed
+
+ci-early: ci-layout
+	$(SIGNOFF) run signoff/vcatrx_line.toml --early $(BUILD)/pnr/vcatrx_line/3_gplace.def --out $(CI_OUT)/vcatrx_line-early
+	$(SIGNOFF) run signoff/vcatrx.toml --early $(BUILD)/pnr/vcatrx/3_gplace.def --out $(CI_OUT)/vcatrx-early

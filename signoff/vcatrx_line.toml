@@ -59,7 +59,8 @@ reason = "the core side's request level, which starts and stops the line FIFO, i
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_capture.entries"]
+from = ["u_capture.g_entry[*].stored"]
+to = ["u_fifo.entry"]
 reason = "FIFO words, read only where the synchronized write pointer shows them written"
 
 [[crossing]]
@@ -79,3 +80,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the two chains stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1) where a scan chain passes from the line_clk tree to the core_clk tree"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]"]
+reason = "registers are word-aligned, so the two low address bits are ignored, and no partition register has bits 30 to 20"
