@@ -25,7 +25,7 @@ $(BENCH_DIR)/bench.f: $(BENCH_RTL) $(BENCH_SOURCES) tb/tb.mk
 		$(addprefix -v ,$(CELL_MODELS)) $(BENCH_SOURCES) > $@
 
 $(BENCH_BIN): $(BENCH_DIR)/bench.f
-	verilator --binary --timing -j 2 $(VERILATOR_WARNINGS) --top-module vcatrx_tb \
+	verilator --binary --timing --assert -j 2 $(VERILATOR_WARNINGS) --top-module vcatrx_tb \
 		-Mdir $(BENCH_DIR)/obj -o vcatrx_tb -f $(BENCH_DIR)/bench.f
 
 bench-build: $(BENCH_BIN)
@@ -48,7 +48,7 @@ bench: $(BENCH_BIN)
 	exit $$status
 
 $(BENCH_DIR)/model/vcatrx_model_tb: tb/vcatrx_tb_pkg.sv tb/vcatrx_model_tb.sv
-	verilator --binary --timing -j 2 $(VERILATOR_WARNINGS) --top-module vcatrx_model_tb \
+	verilator --binary --timing --assert -j 2 $(VERILATOR_WARNINGS) --top-module vcatrx_model_tb \
 		-Mdir $(BENCH_DIR)/model -o vcatrx_model_tb tb/vcatrx_tb_pkg.sv tb/vcatrx_model_tb.sv
 
 # the reference model decoding its own drop bus stimulus, without the design

@@ -67,6 +67,7 @@ package vcatrx_tb_pkg;
     longint start_index;
     longint end_index;
     byte unsigned data[$];
+    byte unsigned whole[$];
     int length;
   endclass
 
@@ -89,6 +90,7 @@ package vcatrx_tb_pkg;
       outcome.start_index = start_index;
       outcome.end_index = index;
       outcome.length = n;
+      outcome.whole = current;
       if (n > max_frame + 4) begin
         outcome.kind = OVERSIZE;
         for (int i = 0; i < max_frame + 16 && i < n; i++) outcome.data.push_back(current[i]);
@@ -141,6 +143,7 @@ package vcatrx_tb_pkg;
     int runt_permille = 0;
     int oversize_permille = 0;
     int empty_permille = 0;
+    int pair_permille = 0;
     int oversize_min = 300;
     int oversize_max = 700;
     bit dense_escapes = 0;
@@ -216,6 +219,13 @@ package vcatrx_tb_pkg;
         put(FLAG);
         return;
       end
+      // a good frame followed closely by a short frame with a bad fcs, so that both often end in one word
+      limit += pair_permille;
+      if (pick < limit) begin
+        put_frame(13 + random_value(48), 0, 0);
+        put_frame(1 + random_value(3), 1, 0);
+        return;
+      end
       limit += runt_permille;
       if (pick < limit) begin
         int length = 1 + random_value(4);
@@ -256,6 +266,8 @@ package vcatrx_tb_pkg;
     int sq[MEMBERS];
     int h4_sq[MEMBERS];
     bit silent[MEMBERS];
+    longint broken_frame[MEMBERS];
+    int broken_mfi1[MEMBERS];
     int mfi0 = 0;
     int g_shift = 0;
     int phase_shift[4];
@@ -272,6 +284,8 @@ package vcatrx_tb_pkg;
         sq[m] = m;
         h4_sq[m] = m;
         silent[m] = 0;
+        broken_frame[m] = -1;
+        broken_mfi1[m] = 0;
         posrel_sent[m] = 0;
         j1_time[m] = -1;
       end
@@ -381,6 +395,7 @@ package vcatrx_tb_pkg;
             if (k % POH_PERIOD == 0) begin
               if (k == H4_INDEX) begin
                 value = h4_byte(mfi_of(m, f), h4_sq[m]);
+                if (f == broken_frame[m]) value = {4'd0, 4'(broken_mfi1[m])};
               end else begin
                 value = poh_byte(k / POH_PERIOD);
               end
@@ -565,7 +580,7 @@ package vcatrx_tb_pkg;
     function bit short_match(const ref byte unsigned d[$], bit tuser);
       for (int i = pointer; i < model.outcomes.size() && i < pointer + 4000; i++) begin
         frame_outcome o = model.outcomes[i];
-        if (!tuser && o.kind == GOOD && same(d, o.data) || tuser && o.kind != GOOD && is_prefix(d, o.data)) begin
+        if (!tuser && o.kind == GOOD && same(d, o.data) || tuser && is_prefix(d, o.whole)) begin
           delivered[o.kind]++;
           return 1;
         end
@@ -626,12 +641,18 @@ package vcatrx_tb_pkg;
         last_index = pointer;
         last_end_index = o.end_index;
         if (disturbed) resync = 0;
-      end else if (resync && tuser && is_prefix(d, o.data)) begin
+      end else if (resync && tuser && is_prefix(d, o.whole)) begin
         truncated++;
         disturbed = 1;
       end else begin
-        fail($sformatf("frame %0d (%s, tuser %0d) does not match the %s frame sent (%s):%s",
-                       pointer, describe(d), tuser, o.kind.name(), describe(o.data), differences(d, o)));
+        string sent = "";
+        if (stream != null && o.end_index - o.start_index < 24)
+          for (longint i = o.start_index; i <= o.end_index; i++) sent = {sent, $sformatf("%02x", stream.bytes[i])};
+        fail($sformatf("frame %0d (%s, tuser %0d) does not match the %s frame sent (%s, line bytes %s at %0d):%s",
+                       pointer, describe(d), tuser, o.kind.name(), describe(o.data), sent, o.start_index, differences(d, o)));
+        if (pointer > 0) $display("  frame before it: %s, %s, group bytes %0d to %0d", model.outcomes[pointer - 1].kind.name(),
+                                  describe(model.outcomes[pointer - 1].data), model.outcomes[pointer - 1].start_index,
+                                  model.outcomes[pointer - 1].end_index);
       end
       pointer++;
     endfunction

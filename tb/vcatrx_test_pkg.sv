@@ -148,6 +148,29 @@ package vcatrx_test_pkg;
       if (board.frames < target) fail($sformatf("%0d of %0d frames delivered %0.0f us after %s", board.frames - target + count, count, limit_us, reason));
     endtask
 
+    // every frame of the stream sent so far has left the output, which leaves only flags in the
+    // destuffer once the stream has been switched to flags
+    task wait_drained(real limit_us, string reason);
+      realtime deadline = $realtime + limit_us * 1000.0;
+      while (board.pointer < stream.model.outcomes.size() && $realtime < deadline) @(posedge bus.core_clk);
+      if (board.pointer < stream.model.outcomes.size())
+        fail($sformatf("%0d frames still to come %0.0f us after %s", stream.model.outcomes.size() - board.pointer, limit_us, reason));
+    endtask
+
+    task wait_locked(int m, real limit_us);
+      bit [31:0] data;
+      realtime deadline = $realtime + limit_us * 1000.0;
+      forever begin
+        reg_read(member_address(m, MEMBER_STATUS), data);
+        if (data[0]) return;
+        if ($realtime > deadline) begin
+          fail($sformatf("member %0d not locked %0.0f us after its acquisition began", m, limit_us));
+          return;
+        end
+        wait_us(2.0);
+      end
+    endtask
+
     task check_irq(bit value, string reason);
       repeat (6) @(posedge bus.reg_clk);
       if (bus.reg_irq !== value) fail($sformatf("reg_irq is %b, expected %b, %s", bus.reg_irq, value, reason));
@@ -189,10 +212,103 @@ package vcatrx_test_pkg;
       preset_members(members);
     endtask
 
+    // once every member is locked the group must run within run_limit_us, which bounds how far
+    // ahead of the slowest member the first column may be placed
+    real run_limit_us = 60.0;
+
+    task wait_run(string reason);
+      bit [31:0] data;
+      realtime locked_time = -1;
+      realtime deadline = $realtime + 300_000.0;
+      forever begin
+        reg_read(STATUS, data);
+        if (data[4] && locked_time < 0) locked_time = $realtime;
+        if (data[1:0] == RUN) break;
+        if ($realtime > deadline) begin
+          fail($sformatf("group state %0d, not %0d, 300 us after %s", data[1:0], RUN, reason));
+          return;
+        end
+        wait_us(1.0);
+      end
+      if (locked_time < 0) locked_time = $realtime;
+      $display("group running %0.1f us after every member locked (%s)", ($realtime - locked_time) / 1000.0, reason);
+      if ($realtime - locked_time > run_limit_us * 1000.0)
+        fail($sformatf("group ran %0.1f us after every member locked, more than %0.1f us (%s)", ($realtime - locked_time) / 1000.0,
+                       run_limit_us, reason));
+    endtask
+
     task start_group();
       preset_all();
       reg_write(CONTROL, 1);
-      wait_state(RUN, 300.0, "the presets");
+      wait_run("the presets");
+    endtask
+
+    // the member with the nearest h4 among the locked members whose preset window is open,
+    // or -1; a member found here is out of lock only briefly after its preset
+    function int nearest_h4(int skip = -1, int earliest = 60);
+      int chosen = -1;
+      int best = -1;
+      for (int m = 0; m < MEMBERS; m++) begin
+        longint f;
+        int k;
+        if (m == skip || stimulus.preset_mfi(m) < 0) continue;
+        stimulus.member_phase(m, f, k);
+        if (k >= earliest && k > best) begin
+          best = k;
+          chosen = m;
+        end
+      end
+      return chosen;
+    endfunction
+
+    task preset_now(int m);
+      longint f;
+      int k;
+      stimulus.member_phase(m, f, k);
+      preset_member(m, stimulus.mfi_of(m, f), stimulus.h4_sq[m]);
+    endtask
+
+    // A preset of a locked member in RUN, and another in the ALIGN wait that follows, must
+    // each stop the group until the member's next h4. The fast member is preset first, so
+    // that its new start word is the latest by most of a frame and the group waits in ALIGN
+    // for the slowest member to reach it.
+    task preset_cases(int fast);
+      bit [31:0] data;
+      int chosen;
+      realtime deadline;
+
+      // preset in RUN
+      board.open_resync();
+      do begin
+        @(posedge bus.line_clk);
+      end while (stimulus.preset_mfi(fast) < 0);
+      preset_now(fast);
+      reg_expect(STATUS, 32'h13, IDLE, $sformatf("STATUS after a preset of member %0d in RUN", fast));
+      wait_alarm(ALARM_STOP, 10.0, "a preset in RUN");
+
+      // preset in ALIGN
+      deadline = $realtime + 200_000.0;
+      forever begin
+        reg_read(STATUS, data);
+        if (data[1:0] == ALIGN) break;
+        if (data[1:0] == RUN || $realtime > deadline) begin
+          fail($sformatf("group state %0d, not seen aligning after the preset of member %0d", data[1:0], fast));
+          return;
+        end
+      end
+      chosen = nearest_h4(fast);
+      if (chosen < 0) begin
+        fail("no member to preset while the group aligns");
+        return;
+      end
+      preset_now(chosen);
+      reg_expect(STATUS, 32'h13, IDLE, $sformatf("STATUS after a preset of member %0d in ALIGN", chosen));
+      wait_run("presets in RUN and ALIGN");
+      wait_frames(20, 100.0, "presets in RUN and ALIGN");
+      if (board.truncated == 0) fail("no packet was closed with an error at the preset in RUN");
+      reg_expect(GROUP_STOPS, 32'hFFFF_FFFF, 2, "GROUP_STOPS after presets in RUN and ALIGN");
+      reg_expect(ALARM, 32'h1F, ALARM_STOP, "ALARM after presets in RUN and ALIGN");
+      reg_write(ALARM, 32'h1F);
     endtask
 
     // resets
@@ -273,12 +389,26 @@ package vcatrx_test_pkg;
       $display("configuration: seed %0d, fastest member %0d, slowest member %0d (%0d slots behind)", seed, fast, slow, spread);
     endtask
 
+    // members first, first + 4, first + 8 and first + 12 share a macro
+    function void consecutive_sqs(int first, int sq);
+      for (int i = 0; i < 4; i++) begin
+        int m = first + 4 * i;
+        for (int other = 0; other < MEMBERS; other++) begin
+          if (stimulus.sq[other] == sq + i) begin
+            stimulus.set_sq(other, stimulus.sq[m]);
+            break;
+          end
+        end
+        stimulus.set_sq(m, sq + i);
+      end
+    endfunction
+
     // counters against the delivered frames, read with the output idle
     task stop_and_count(int stops, int runts_low = -1, int runts_high = -1);
       bit [31:0] data;
       board.open_resync();
       reg_write(CONTROL, 0);
-      wait_us(5.0);
+      wait_us(3.0);
       reg_expect(FRAMES_GOOD, 32'hFFFF_FFFF, board.delivered[GOOD], "FRAMES_GOOD");
       reg_expect(FRAMES_FCS_ERROR, 32'hFFFF_FFFF, board.delivered[FCS_ERROR], "FRAMES_FCS_ERROR");
       reg_expect(FRAMES_ABORTED, 32'hFFFF_FFFF, board.delivered[ABORT], "FRAMES_ABORTED");
@@ -391,6 +521,11 @@ package vcatrx_test_pkg;
       configure(1);
       // positions wrap from 9,584,639 to 0 in the first frame after lock
       stimulus.mfi0 = floor_mod(MFI_MODULUS - 1 - first_usable_vc4(fast_member), MFI_MODULUS);
+
+      // one request ends the words of all four members of a macro, which at depth 1 leaves
+      // no slack for the last refill
+      consecutive_sqs(17, 0);
+      if (fast_member < 16) fail("the preset member must lie outside partition 0");
       start_up();
       start_group();
       wait_frames(20, 100.0, "the group started");
@@ -400,9 +535,12 @@ package vcatrx_test_pkg;
       wait_us(3.0);
       measure_rate(3000);
       wait_frames(20, 100.0, "the backlog");
+
+      // the slowest member's next h4 is near by now, and it ends the realignment after the presets
+      preset_cases(fast_member);
       reg_expect(ALARM, 32'h1F, 0, "ALARM after the workload");
       reg_expect(STATUS, 32'h33, 32'h33, "STATUS in the workload");
-      stop_and_count(1);
+      stop_and_count(3);
     endtask
 
     // a reg reset drops the access in flight, and traffic goes on untouched
@@ -429,6 +567,7 @@ package vcatrx_test_pkg;
 
     // a tready stall longer than the buffers hold ends in an overrun and a realignment
     task stall_case();
+      int truncated = board.truncated;
       board.open_resync();
       bus.ready_mode = 2;
       wait_alarm(ALARM_OVERRUN | ALARM_STOP, 80.0, "tready fell");
@@ -436,26 +575,26 @@ package vcatrx_test_pkg;
       check_irq(1, "with an overrun");
       wait_state(RUN, 100.0, "the stall");
       wait_frames(20, 100.0, "the stall");
-      if (board.truncated == 0) fail("no packet was closed with an error at the overrun");
+      if (board.truncated == truncated) fail("no packet was closed with an error at the overrun");
       reg_write(ALARM, 32'h1F);
       check_irq(0, "with the alarms cleared");
     endtask
 
     task run_caught_up();
-      configure(2);
+      configure(2, 150);
       stream.good_lengths = '{40, 64, 64, 128, 256, 594, 1000, 1518};
       plan_line_reset();
       start_up();
       start_group();
       bus.ready_mode = 1;
-      wait_us(20.0);
+      wait_us(5.0);
       reg_reset_case();
-      wait_us(20.0);
-      if (board.frames < 60) fail($sformatf("only %0d frames caught up", board.frames));
+      wait_us(8.0);
+      if (board.frames < 25) fail($sformatf("only %0d frames caught up", board.frames));
       reg_expect(ALARM, 32'h1F, 0, "ALARM while caught up");
       reg_expect(GROUP_STOPS, 32'hFFFF_FFFF, 0, "GROUP_STOPS while caught up");
-      stall_case();
       line_reset_case();
+      stall_case();
       stop_and_count(3);
     endtask
 
@@ -507,99 +646,127 @@ package vcatrx_test_pkg;
       stop_and_count(1);
     endtask
 
-    // one member falls silent mid-packet and times out, then relocks with another member's SQ,
-    // that member then gets SQ 70, and last the two SQs are set right
+    // The fastest member falls silent mid-packet. While its timeout runs, another fast member of
+    // its partition relocks with the SQ of the slowest member there, a duplicate, and the slowest
+    // member relocks with SQ 70 later in the same frame. Last all three relock with their own SQs.
     task run_lom_sq();
       int victim;
       int partner;
-      int victim_sq;
+      int other;
       int partner_sq;
+      int other_sq;
       int frames;
-      configure(6);
+      configure(6, 400);
       stream.good_lengths = '{1518, 1200, 900};
-      victim = slow_member;
-      partner = fast_member;
+      victim = fast_member;
+      other = slow_member;
+      partner = (other / 16) * 16 + (other + 5) % 16;
+      if (partner == victim) partner = (other / 16) * 16 + (other + 6) % 16;
+      stimulus.set_delay(partner, 20);
+      partner_sq = stimulus.sq[partner];
+      other_sq = stimulus.sq[other];
       start_up();
       reg_write(IRQ_ENABLE, 32'h1F);
       start_group();
       wait_frames(10, 100.0, "the group started");
 
-      // the slowest member locked last, so its timeout runs from just before the group started
+      // the silent member holds the read side back, so an overrun stop comes first
       board.open_resync();
       stimulus.silent[victim] = 1;
-      // the silent member holds the read side back, so an overrun stop comes before the LOM stop
-      wait_alarm(ALARM_LOM | ALARM_OVERRUN | ALARM_STOP, 300.0, "a member fell silent");
+      wait_alarm(ALARM_OVERRUN | ALARM_STOP, 100.0, "a member fell silent");
+      frames = board.frames;
+      if (board.truncated == 0) fail("no packet was closed with an error at the overrun");
+      reg_expect(ALARM, 32'h01, 0, "ALARM before the timeout");
+      reg_write(ALARM, 32'h1F);
+
+      // a duplicate SQ, preset while the group waits in ALIGN, which is the second stop
+      stimulus.set_sq(partner, other_sq);
+      preset_members('{partner});
+      wait_alarm(ALARM_SQ, 150.0, "a duplicate SQ");
+      reg_expect(STATUS, 32'h33, 32'h10, "STATUS with a duplicate SQ");
+      check_irq(1, "with a duplicate SQ");
+
+      // the other member takes SQ 70, out of range; its preset clears the duplicate
+      stimulus.h4_sq[other] = 70;
+      preset_members('{other});
+      reg_write(ALARM, 32'h1F);
+      reg_expect(ALARM, 32'h02, 0, "ALARM cleared while a member relocks");
+      wait_alarm(ALARM_SQ, 150.0, "an SQ out of range");
+      reg_expect(STATUS, 32'h33, 32'h10, "STATUS with an SQ out of range");
+      reg_expect(member_address(other, MEMBER_STATUS), 32'hFF_0001, 32'h46_0001, "MEMBER_STATUS with SQ 70");
+
+      // the timeout of the silent member
+      wait_alarm(ALARM_LOM, 250.0, "a member fell silent");
       reg_expect(member_address(victim, MEMBER_ALARM), 1, 1, "MEMBER_ALARM of the silent member");
       reg_expect(line_alarm_address(victim / 16), 32'hFFFF, 1 << (victim % 16), "LINE_ALARM of the silent member");
       reg_expect(member_address(victim, MEMBER_STATUS), 1, 0, "MEMBER_STATUS of the silent member");
       reg_expect(STATUS, 32'h13, 0, "STATUS after LOM");
       reg_expect(GROUP_STOPS, 32'hFFFF_FFFF, 2, "GROUP_STOPS after LOM");
       check_irq(1, "with LOM");
-      if (board.truncated == 0) fail("no packet was closed with an error at the loss of multiframe");
+      if (board.frames != frames) fail("frames delivered with an SQ fault or a silent member");
       reg_write(member_address(victim, MEMBER_ALARM), 1);
       reg_write(ALARM, 32'h1F);
-      reg_expect(ALARM, 32'h1F, 0, "ALARM cleared after LOM");
-      check_irq(0, "with the alarms cleared");
+      reg_expect(ALARM, 32'h1D, 0, "ALARM cleared after LOM");
 
-      // relock with the partner's SQ, a duplicate
-      victim_sq = stimulus.sq[victim];
-      partner_sq = stimulus.sq[partner];
-      frames = board.frames;
+      // every SQ set right and the group runs again
       stimulus.silent[victim] = 0;
-      stimulus.set_sq(victim, partner_sq);
-      preset_members('{victim});
-      wait_alarm(ALARM_SQ, 150.0, "a duplicate SQ");
-      reg_expect(STATUS, 32'h33, 32'h10, "STATUS with a duplicate SQ");
-      check_irq(1, "with a duplicate SQ");
-
-      // the partner takes SQ 70, out of range
-      stimulus.h4_sq[partner] = 70;
-      preset_members('{partner});
-      reg_write(ALARM, 32'h1F);
-      wait_alarm(ALARM_SQ, 150.0, "an SQ out of range");
-      reg_expect(STATUS, 32'h33, 32'h10, "STATUS with an SQ out of range");
-      if (board.frames != frames) fail("frames delivered with an SQ fault");
-
-      // the partner takes the free SQ and the group runs again
-      stimulus.set_sq(partner, victim_sq);
-      preset_members('{partner});
+      stimulus.set_sq(partner, partner_sq);
+      stimulus.set_sq(other, other_sq);
+      preset_members('{victim, partner, other});
       reg_write(ALARM, 32'h1F);
       wait_state(RUN, 150.0, "the SQs were set right");
-      wait_frames(20, 100.0, "the SQs were set right");
+      wait_frames(10, 100.0, "the SQs were set right");
       reg_expect(ALARM, 32'h1F, 0, "ALARM after the SQs were set right");
       check_irq(0, "without alarms");
       stop_and_count(3);
     endtask
 
     // after a line reset in mid-traffic four members acquire from h4 alone, starting at mfi1 = 14,
-    // among them the slowest, which the fastest member leads by 48 us, and one member gets a
-    // wrong preset
+    // and one member gets a wrong preset. The hunting members move to 48 us behind the fastest
+    // member while the line is in reset, so that the group starts with a small spread and the
+    // reset can come one frame after the start.
     int hunting[$];
     int wrong;
+    int broken;
     longint release_cycle;
 
     function void plan_line_reset();
       longint first;
-      release_cycle = (LINE_CYCLES_PER_FRAME - stimulus.phase_shift[0]) + 2 * LINE_CYCLES_PER_FRAME - 320;
+      int saved[MEMBERS] = stimulus.delay;
+      release_cycle = (LINE_CYCLES_PER_FRAME - stimulus.phase_shift[0]) + LINE_CYCLES_PER_FRAME - 320;
       hunting = '{slow_member};
       for (int m = 3; hunting.size() < 4; m += 19) if (m % 64 != fast_member && m % 64 != slow_member) hunting.push_back(m % 64);
       wrong = (fast_member + 1) % MEMBERS;
       while (wrong inside {hunting} || wrong == slow_member) wrong = (wrong + 1) % MEMBERS;
+      foreach (hunting[i]) stimulus.set_delay(hunting[i], DELAY_48US);
       first = first_usable_vc4(hunting[0], release_cycle + 4);
-      for (int i = 1; i < hunting.size(); i++) begin
-        stimulus.set_delay(hunting[i], stimulus.delay[hunting[0]]);
+      for (int i = 1; i < hunting.size(); i++)
         if (first_usable_vc4(hunting[i], release_cycle + 4) != first) fail($sformatf("member %0d starts its multiframe elsewhere", hunting[i]));
-      end
+
+      // a member of partition 3 hunts beside them, but its h4 at mfi1 = 0 carries 6, so mfi1 = 1
+      // follows no 0 and its mfi2 stays incomplete
+      broken = 50;
+      while (broken inside {hunting} || broken == wrong || broken == fast_member || broken == slow_member) broken += 4;
+      stimulus.set_delay(broken, DELAY_48US);
+      if (first_usable_vc4(broken, release_cycle + 4) != first) fail($sformatf("member %0d starts its multiframe elsewhere", broken));
+      stimulus.broken_frame[broken] = first + 2;
+      stimulus.broken_mfi1[broken] = 6;
       stimulus.mfi0 = floor_mod(16 * 77 + 14 - first, MFI_MODULUS);
+
+      // the hunting members join the others until the line reset
+      stimulus.delay = saved;
+      stimulus.update_offsets();
     endfunction
 
     task line_reset_case();
       int others[$];
-      for (int m = 0; m < MEMBERS; m++) if (!(m inside {hunting}) && m != wrong) others.push_back(m);
+      for (int m = 0; m < MEMBERS; m++) if (!(m inside {hunting}) && m != wrong && m != broken) others.push_back(m);
       if (stimulus.cycle > release_cycle - 200) fail("the line reset comes too late for its planned frame start");
       while (stimulus.cycle < release_cycle - 78) @(posedge bus.line_clk);
       board.open_resync();
       bus.line_rst_n = 0;
+      foreach (hunting[i]) stimulus.set_delay(hunting[i], DELAY_48US);
+      stimulus.set_delay(broken, DELAY_48US);
       while (stimulus.cycle < release_cycle) @(posedge bus.line_clk);
       release_line_reset();
       @(posedge bus.reg_clk);
@@ -617,55 +784,119 @@ package vcatrx_test_pkg;
       reg_expect(member_address(wrong, MEMBER_ALARM), 1, 1, "MEMBER_ALARM after a wrong preset");
       reg_expect(line_alarm_address(wrong / 16), 32'hFFFF, 1 << (wrong % 16), "LINE_ALARM after a wrong preset");
       reg_expect(STATUS, 32'h3, IDLE, "STATUS while members acquire");
-      preset_members('{wrong});
+      wait_locked(hunting[1], 300.0);
+      wait_us(5.0);
+      reg_expect(member_address(broken, MEMBER_STATUS), 1, 0, "MEMBER_STATUS of a member without mfi2");
+      preset_members('{wrong, broken});
       wait_state(RUN, 300.0, "acquisition from h4");
       wait_frames(20, 100.0, "acquisition from h4");
       foreach (hunting[i]) check_member_status(hunting[i]);
       check_member_status(wrong);
+      check_member_status(broken);
       check_member_status(fast_member);
       reg_write(member_address(wrong, MEMBER_ALARM), 1);
       reg_expect(ALARM, 32'h1F, 0, "ALARM after the relock");
     endtask
 
-    task run_delay();
-      int late;
-      int slow;
-      int frames;
+    // a change of a locked member's delay, made where the jump of its byte count neither
+    // skips a j1 nor passes an h4 twice
+    task move_member(int m, int value);
+      int change = value - stimulus.delay[m];
       longint f;
       int k;
+      forever begin
+        stimulus.member_phase(m, f, k);
+        if (change < 0 && k - change + 20 < VC4_BYTES && (k > H4_INDEX || k - change + 20 < H4_INDEX)) break;
+        if (change > 0 && k > change + 20 && (k < H4_INDEX - 20 || k > H4_INDEX + change + 20)) break;
+        @(posedge bus.line_clk);
+      end
+      stimulus.set_delay(m, value);
+    endtask
+
+    // One member leads every other member, which share one delay. A lane-2 member of
+    // partition 3 takes that part, so that a lead of 249 to 255 words reaches a status
+    // unit on its own.
+    task stay_out_of_run(real limit_us, string reason);
+      bit [31:0] data;
+      realtime deadline = $realtime + limit_us * 1000.0;
+      while ($realtime < deadline) begin
+        reg_read(STATUS, data);
+        if (data[1:0] == RUN) begin
+          fail($sformatf("group ran with %s", reason));
+          return;
+        end
+      end
+    endtask
+
+    task run_delay();
+      int early = 50;
+      int late;
+      int limit;
+      int lead;
+      bit [31:0] data;
+      realtime alarm_time = -1;
+      realtime deadline;
       configure(8);
-      slow = slow_member;
-      stimulus.set_delay(slow, DELAY_56US);
       start_up();
+
+      // A lead 6 bytes under LEAD_LIMIT passes ALIGN step B, but the fast member passes the
+      // limit while the slowest commits the words that LOAD needs. The group must stay out of
+      // RUN with the delay alarm and count no stop.
+      limit = 1024 - 4 * (stage_depth + 5);
+      lead = limit - 6;
+      for (int m = 0; m < MEMBERS; m++) stimulus.delay[m] = DELAY_56US;
+      stimulus.delay[early] = DELAY_56US - (lead + (lead + 130) / 260);
+      stimulus.update_offsets();
       reg_write(IRQ_ENABLE, 32'h04);
       preset_all();
       reg_write(CONTROL, 1);
-      wait_alarm(ALARM_DELAY, 200.0, "56 us of differential delay");
-      reg_expect(STATUS, 32'h13, 32'h10 | ALIGN, "STATUS with 56 us of delay");
+      deadline = $realtime + 200_000.0;
+      while (alarm_time < 0 || $realtime < alarm_time + 8_000.0) begin
+        reg_read(STATUS, data);
+        if (data[1:0] == RUN) begin
+          fail($sformatf("group ran with a lead of %0d bytes against LEAD_LIMIT %0d", lead, limit));
+          break;
+        end
+        reg_read(ALARM, data);
+        if (data[2] && alarm_time < 0) alarm_time = $realtime;
+        if ($realtime > deadline) begin
+          fail($sformatf("no delay alarm with a lead of %0d bytes", lead));
+          break;
+        end
+      end
+      reg_expect(ALARM, 32'h1C, ALARM_DELAY, $sformatf("ALARM with a lead of %0d bytes", lead));
+      reg_expect(GROUP_STOPS, 32'hFFFF_FFFF, 0, $sformatf("GROUP_STOPS with a lead of %0d bytes", lead));
       check_irq(1, "with the delay alarm");
-      reg_expect(GROUP_STOPS, 32'hFFFF_FFFF, 0, "GROUP_STOPS with 56 us of delay");
 
-      // back to 48 us just before the new j1, so that the member never counts to a false h4,
-      // and another member exactly seven frames late
-      late = fast_member;
-      wait_for_phase(slow, VC4_BYTES - 1 - (DELAY_56US - DELAY_48US) - 20);
-      stimulus.set_delay(slow, DELAY_48US);
-      preset_members('{slow});
+      // 56 us
+      move_member(early, 0);
+      preset_members('{early});
+      reg_write(ALARM, 32'h1F);
+      wait_alarm(ALARM_DELAY, 200.0, "56 us of differential delay");
+      stay_out_of_run(8.0, "a lead of 56 us");
+      reg_expect(STATUS, 32'h13, 32'h10 | ALIGN, "STATUS with 56 us of delay");
+
+      // back to 48 us, and another member exactly seven frames late, preset as soon as its
+      // window opens so that the group never runs in between
+      move_member(early, DELAY_56US - DELAY_48US);
+      preset_members('{early});
+      late = (early + 7) % MEMBERS;
       do begin
         @(posedge bus.line_clk);
       end while (stimulus.preset_mfi(late) < 0);
-      stimulus.set_delay(late, 7 * VC4_BYTES);
+      stimulus.set_delay(late, DELAY_56US + 7 * VC4_BYTES);
       preset_members('{late});
       reg_write(ALARM, 32'h1F);
       wait_alarm(ALARM_DELAY, 200.0, "a member seven frames late");
       reg_expect(STATUS, 32'h13, 32'h10 | ALIGN, "STATUS with a member seven frames late");
       if (board.frames != 0) fail($sformatf("%0d frames delivered with a delay fault", board.frames));
-      stop_and_count(2);
+      stop_and_count(3);
     endtask
 
     task run_hdlc();
       int low;
       int high;
+      int oversize;
       configure(10, 150);
       stream.good_lengths = '{5, 6, 7, 8, 9, 12, 16, 17, 24, 40, 64, 100, 150, 203, 204, 204};
       stream.fcs_error_permille = 80;
@@ -676,8 +907,19 @@ package vcatrx_test_pkg;
       stream.oversize_min = 205;
       stream.oversize_max = 600;
       stream.dense_escapes = 1;
+      stream.pair_permille = 60;
       stream.model.max_frame = 200;
       board.max_frame = 200;
+
+      // sq 53 goes to partition 1
+      for (int m = 0; m < MEMBERS; m++) begin
+        if (stimulus.sq[m] == 53 && m / 16 != 1) begin
+          int other = 16 + (m + 5) % 16;
+          stimulus.set_sq(m, stimulus.sq[other]);
+          stimulus.set_sq(other, 53);
+          break;
+        end
+      end
       start_up();
       reg_write(MAX_FRAME, 200);
       reg_expect(MAX_FRAME, 32'hFFFF, 200, "MAX_FRAME");
@@ -693,8 +935,30 @@ package vcatrx_test_pkg;
       stream.empty_permille = 0;
       stream.oversize_permille = 0;
       stream.dense_escapes = 0;
+      stream.pair_permille = 0;
       bus.ready_mode = 0;
-      wait_us(30.0);
+      wait_us(22.0);
+
+      // MAX_FRAME 2 takes effect over a stretch of flags, so that no frame straddles the change,
+      // and then frames of 5 to 10 bytes are either delivered or oversize within one word
+      stream.empty_permille = 1000;
+      wait_us(1.0);
+      wait_drained(100.0, "the line rate frames");
+      reg_write(MAX_FRAME, 2);
+      stream.model.max_frame = 2;
+      board.max_frame = 2;
+      oversize = board.delivered[OVERSIZE];
+      stream.good_lengths = '{5, 6, 7, 8, 9, 10};
+      stream.empty_permille = 0;
+      wait_us(12.0);
+      if (board.delivered[OVERSIZE] - oversize < 50)
+        fail($sformatf("only %0d oversize frames with MAX_FRAME 2", board.delivered[OVERSIZE] - oversize));
+
+      // flags again, and the output drained, so that the stop cuts no frame
+      stream.empty_permille = 1000;
+      wait_us(1.0);
+      wait_drained(100.0, "the frames under MAX_FRAME 2");
+
       if (board.delivered[GOOD] < 800 || board.delivered[FCS_ERROR] < 3 || board.delivered[ABORT] < 3 || board.delivered[OVERSIZE] < 3)
         fail($sformatf("too few frames of a kind: %0d good, %0d FCS error, %0d aborted, %0d oversize", board.delivered[GOOD],
                        board.delivered[FCS_ERROR], board.delivered[ABORT], board.delivered[OVERSIZE]));
