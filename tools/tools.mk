@@ -117,3 +117,10 @@ eq-line-placed: $(PLACED_LINE_DB) $(SYNTH)/vcatrx_line/vcatrx_line.v
 	cd $$here; \
 	if $(EQCHECK) --config job.yaml > run.log 2>&1; then grep 'Verdict' run.log; else \
 	    code=$$?; grep 'Verdict' run.log || tail -5 run.log; echo "eqcheck vcatrx_line_placed: exit $$code"; exit 1; fi
+
+# every tool of the flow must be installed; a missing one fails the build
+.PHONY: tools-present
+tools-present:
+	@for tool in $(GATESYN) laypnr $(EQCHECK) poppy; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
