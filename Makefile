@@ -23,7 +23,7 @@ PLACEMENT_CHECK = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 CHECK_REPORTS=$
 
 .PHONY: ci ci-function ci-layout ci-early
 
-ci: ci-function ci-layout ci-early
+ci: tools-present ci-function ci-layout ci-early
 
 ci-function:
 	@mkdir -p $(CI_OUT)
