@@ -45,8 +45,13 @@ check_antennas -report_file $::env(REPORTS_DIR)/6_antennas.txt
 estimate_parasitics -global_routing
 report_stage 6_groute_before_repair
 global_route -start_incremental
-repair_design {*}$port_repair_options -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design {*}$port_repair_options -slew_margin $slew_margin -cap_margin $cap_margin \
+  -max_wire_length $max_wire_length
 repair_setup_and_hold $routed_setup_margin $hold_margin $sram_hold_uncertainty
+
+# Timing repair can leave a net over its slew or load limit, so those limits get a last pass.
+repair_design {*}$port_repair_options -slew_margin $slew_margin -cap_margin $cap_margin \
+  -max_wire_length $max_wire_length
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -34,8 +34,13 @@ set port_repair_options [expr {[info exists ::env(REPAIR_DESIGN_OPTIONS)] ? $::e
 set setup_margin 0.4
 set routed_setup_margin 1.0
 set hold_margin 0.05
-set slew_margin 10
-set cap_margin 10
+
+# Routed nets came out over the slew that global routes foretold for them, most of all the scan
+# mode net, which buffers of 1x drive across the partition to its clock gates. A buffer at least
+# every 500 um keeps these within the limit.
+set slew_margin 20
+set cap_margin 20
+set max_wire_length 500
 
 # the clock's 0.05 ns and a margin of 0.1 ns at the SRAM inputs
 set sram_hold_uncertainty 0.15

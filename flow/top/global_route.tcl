@@ -26,12 +26,14 @@ check_antennas -report_file $::env(REPORTS_DIR)/6_antennas.txt
 estimate_parasitics -global_routing
 report_stage 6_groute_before_repair
 global_route -start_incremental
-repair_design {*}$port_repair_options -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_design {*}$port_repair_options -slew_margin $slew_margin -cap_margin $cap_margin \
+  -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Timing repair can leave a net over its slew or load limit, so those limits get a last pass.
-repair_design {*}$port_repair_options -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design {*}$port_repair_options -slew_margin $slew_margin -cap_margin $cap_margin \
+  -max_wire_length $max_wire_length
 detailed_placement
 global_route -end_incremental
 check_placement

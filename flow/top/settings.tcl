@@ -28,11 +28,20 @@ set tree_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) :
 set port_repair_options [expr {[info exists ::env(REPAIR_DESIGN_OPTIONS)] ? $::env(REPAIR_DESIGN_OPTIONS) : {}}]
 
 # timing repair
+# Repair on global routes aims at 1.5 ns in hand, because detailed routing took 0.85 ns and more
+# from the read pointer paths of the output queue, which fan out to every entry.
 set setup_margin 0.3
+set routed_setup_margin 1.5
 set hold_margin 0.05
-# Routed nets came out up to 15% over the slew that global routes foretold for them.
+
+# Routed nets came out up to 15% over the slew and 40% over the load that global routes foretold
+# for them.
 set slew_margin 20
-set cap_margin 20
+set cap_margin 45
+
+# The register bus and the resets run from the centre to all four partitions. A buffer at least
+# every 800 um keeps their drivers within the load limit once the routes are extracted.
+set max_wire_length 800
 
 # routing
 set signal_layers {Metal1 Metal5}
