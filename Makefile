@@ -27,7 +27,7 @@ ci: tools-present ci-function ci-layout ci-early
 
 ci-function:
 	@mkdir -p $(CI_OUT)
-	$(SIGNOFF) run signoff/vcatrx.toml --only lock,design,bench,mutants --out $(CI_OUT)/vcatrx-function
+	$(SIGNOFF) run signoff/vcatrx.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/vcatrx-function
 	$(SIGNOFF) run signoff/vcatrx_line.toml --only lock,design,bench --out $(CI_OUT)/vcatrx_line-function
 
 ci-layout: synth place
