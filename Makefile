@@ -43,3 +43,10 @@ ci-layout: synth place
 ci-early: ci-layout
 	$(SIGNOFF) run signoff/vcatrx_line.toml --early $(BUILD)/pnr/vcatrx_line/3_gplace.def --out $(CI_OUT)/vcatrx_line-early
 	$(SIGNOFF) run signoff/vcatrx.toml --early $(BUILD)/pnr/vcatrx/3_gplace.def --out $(CI_OUT)/vcatrx-early
+
+# every level from a clean checkout to GDS, then the sign-off of each level and the project's own checks
+.PHONY: signoff
+signoff: synth route
+	scripts/rate_check.sh
+	$(SIGNOFF) run signoff/vcatrx_line.toml --out $(BUILD)/signoff/vcatrx_line-full
+	$(SIGNOFF) run signoff/vcatrx.toml --out $(BUILD)/signoff/vcatrx-full
