@@ -1,0 +1,189 @@
+Runs
+====
+
+Each row is a run that decided something. Slack figures are at the slow corner with 5% OCV
+(setup) and at the fast corner (hold), from the flow's own report where the stage is placement
+and from the sign-off command where a sign-off run was made. Overflow is the global router's.
+The records in ``records/`` give the failing paths or report lines, the diagnosis and the fix.
+Runs made before the first commit of the RTL they used name the commit that followed them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 8 12 10 9 10 12 8 14 13
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - setup WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - first synthesis
+     - 80a6d80
+     - partition
+     - synthesis
+     - met (estimate)
+     -
+     -
+     -
+     -
+     - 41,581 cells
+     - ``synth-size``
+   * - reworked partition, depth study
+     - 7b8d4f3
+     - partition
+     - synthesis
+     - met (estimate)
+     -
+     -
+     -
+     -
+     - 22,337 cells at depth 1
+     - ``synth-size``
+   * - first placement
+     - 80a6d80, 3e6d0b4
+     - both
+     - detailed placement
+     - +0.496 / -1.131
+     - 0 / -105.5
+     -
+     -
+     -
+     - 1242.24 x 1863.54 um; 5028.96 x 2517.48 um
+     - ``top-timing``
+   * - top pipelining, last round
+     - 3e6d0b4
+     - top
+     - detailed placement
+     - -0.458
+     - -1.63
+     -
+     -
+     -
+     - 24,928 cells
+     - ``top-timing``
+   * - partition route 1
+     - 80a6d80
+     - partition
+     - routed, sign-off timing
+     - -0.149
+     - -0.149
+     - -0.130 (shift)
+     - 1,555 gcell edges, all with free tracks
+     - 0 router
+     - 1,157,106 um2 (50%)
+     - ``line-route-1``
+   * - partition route 2
+     - 80a6d80
+     - partition
+     - routed, sign-off timing
+     - -0.298
+     - -0.298
+     - met
+     - similar
+     - 0 router
+     -
+     - ``line-route-2``
+   * - partition whole sign-off 1
+     - 80a6d80
+     - partition
+     - whole sign-off
+     - +0.452
+     - 0
+     - +0.034
+     -
+     - 0 (deck), LVS clean
+     - 620,820 um2 of cells
+     - ``line-signoff-1``
+   * - partition whole sign-off 2
+     - 80a6d80
+     - partition
+     - whole sign-off
+     - +0.709
+     - 0
+     - +0.051
+     -
+     - 0 (deck), LVS clean
+     - 630,990 um2 of cells
+     - ``line-signoff-2``
+   * - top routes 1 and 2
+     - 3e6d0b4
+     - top
+     - global route failed
+     -
+     -
+     -
+     - 23% and 11% of the die
+     -
+     -
+     - ``top-route-1``
+   * - top routes 3 and 4
+     - 3e6d0b4
+     - top
+     - detailed route stopped
+     -
+     -
+     -
+     - 9 to 10% of the die
+     - 62,136 and 137,456 router
+     -
+     - ``top-route-2``
+   * - top route 5, aspect 0.52
+     - 3e6d0b4
+     - top
+     - routed
+     - +0.947
+     - 0
+     - -2.461 (drop bus)
+     - small
+     - 0 router
+     -
+     - ``top-route-2``
+   * - top, sign-off timing
+     - 3e6d0b4
+     - top
+     - routed, sign-off timing
+     - -0.292
+     - -0.292
+     - -2.495 (drop bus)
+     - 13 gcell edges
+     - 0 router
+     - 9,946,744 um2 (76%)
+     - ``top-signoff-timing-1``
+   * - CI placement
+     - ea7cfd2
+     - both
+     - detailed placement
+     - +0.532 / -0.268
+     - 0 / -0.49
+     -
+     -
+     -
+     - 1228.80 x 1844.64 um; 4975.20 x 2593.08 um
+     -
+   * - route-final
+     - 152ccd1
+     - partition
+     - routed, sign-off timing and layout checks
+     - -0.131
+     - -0.319
+     - +0.047
+     - all with free tracks
+     - 0 router
+     - 2,266,694 um2 die, 52.4%
+     - ``route-final``
+   * - route-final
+     - 152ccd1
+     - top
+     - routed, flow report
+     - +0.366
+     - 0
+     - -1.24 (drop bus)
+     -
+     - 0 router
+     - 4975.20 x 2593.08 um
+     - ``route-final``
