@@ -39,7 +39,7 @@ work.
      - no error
    * - alignment-over-at-run
      - OVER_CHECK_BEFORE_RUN false
-     - group enters RUN at the lead limit
+     - group enters RUN at LEAD_LIMIT
    * - alignment-preset-locked
      - PRESET_EVENTS, PRESET_REPORTS_UNLOCKED false
      - read of a word that the member has not written
@@ -57,7 +57,7 @@ Alignment model
 each partition is a minimum or maximum over members and the scheduler combines
 two partitions. Member 0 of partition 0 gives the reference word. All positions
 are counted in 32-bit words. The buffer holds 8 words, the position modulus is
-8 buffer lengths, and the delay window is 6 words. The lead limit follows the
+8 buffer lengths, and the delay window is 6 words. LEAD_LIMIT follows the
 specification's formula, BUFFER - (STAGE_DEPTH + WRITE_QUEUE + 1) words, with a
 write queue of one word per member.
 
@@ -90,7 +90,7 @@ Checks:
 * Ownership: an SRAM write that replaces a buffer word that the reader still
   needs happens only while the partition raises stat_over.
 * Window: no member with a position outside the window is in a group in RUN.
-  The group never enters RUN with a member at or above the lead limit.
+  The group never enters RUN with a member at or above LEAD_LIMIT.
 * Deadlock and progress: no state is stuck, and from every reachable state a
   state is reachable in which the group is in RUN and has read two columns,
   whenever the delays are legal.
@@ -131,7 +131,7 @@ The relative status fields are held constant while the group is stopped,
 because the scheduler does not read them in IDLE.
 
 Delays are legal when the differential delay plus STAGE_DEPTH + 2 words is
-below the lead limit. The fastest member gains STAGE_DEPTH + 1 words while the
+below LEAD_LIMIT. The fastest member gains STAGE_DEPTH + 1 words while the
 slowest member commits the words that LOAD needs, and one more word covers the
 status latency.
 
@@ -232,10 +232,10 @@ proof where one is checked.
 Findings
 --------
 
-Delay just under the lead limit
+Delay just under LEAD_LIMIT
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lead is checked at ALIGN step B against the aligned column W0, but the
+A member's lead is checked at ALIGN step B against the aligned column W0, but the
 group then waits until the slowest member commits word W0 + STAGE_DEPTH. The
 fastest member writes on during that wait, so its lead grows by up to
 4 (STAGE_DEPTH + 1) bytes plus the words in its write queue. A group whose lead

@@ -384,7 +384,7 @@ stopped with the delay alarm.
 
 A member's write overtakes the read side when word *W* overwrites word
 *W* - 256 before that word has been loaded into staging, which happens at a
-lead of about 1,024 + 4 x ``STAGE_DEPTH`` bytes. The lead limit keeps a margin
+lead of about 1,024 + 4 x ``STAGE_DEPTH`` bytes. LEAD_LIMIT keeps a margin
 of 4 x (2 x ``STAGE_DEPTH`` + 5) bytes below that point:
 
   ``LEAD_LIMIT`` = 1,024 - 4 x (``STAGE_DEPTH`` + ``WRITE_QUEUE_DEPTH`` + 1)

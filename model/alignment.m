@@ -575,7 +575,7 @@ begin
   if OVER_CHECK_BEFORE_RUN & view.over then
     align_step_a();
   else
-    assert max_lead() < LEAD_LIMIT "group enters RUN at the lead limit and will stop at once";
+    assert max_lead() < LEAD_LIMIT "group enters RUN at LEAD_LIMIT and will stop at once";
     broadcast(RUN, column);
     group := G_RUN;
     next_sq := 0;

@@ -65,8 +65,8 @@ package vcatrx_pkg;
     return result;
   endfunction
 
-  // position minus column, reduced around the modulus, at or past the lead
-  // limit or behind the window
+  // position minus column, reduced around the modulus, at or past
+  // LEAD_LIMIT or behind the window
   function automatic logic lead_over(input logic [23:0] position, input logic [23:0] column);
     logic signed [25:0] difference;
     difference = $signed({2'b00, position}) - $signed({2'b00, column});

@@ -100,7 +100,7 @@ module line_status (
   logic [21:0] reference_word;
   logic [21:0] reference_step;
 
-  // Outside RUN the lead limit is one word lower, so that a lead that grows
+  // Outside RUN LEAD_LIMIT is taken one word lower, so that a lead that grows
   // while the group waits to enter RUN is caught before reading starts.
   assign lead_early = (command == CMD_ALIGN) | (command == CMD_LOAD);
   assign lead_word = lead_early ? 12'(LEAD_LIMIT / 4 - 1) : 12'(LEAD_LIMIT / 4);
@@ -156,7 +156,7 @@ module line_status (
     assign word_class = high_class(word_high);
 
     // Bytes are four per word plus the difference of the low two bits, so
-    // the byte window and the lead limit, both multiples of 4, are word
+    // the byte window and LEAD_LIMIT, both multiples of 4, are word
     // compares with that difference deciding the edge word.
     assign upper = position[1:0] >= column[1:0];
     assign unit_over[lane] = member_valid[member]

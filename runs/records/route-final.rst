@@ -2,7 +2,7 @@ Both levels routed at STAGE_DEPTH 1
 ===================================
 
 The first layout of the RTL as committed for this landing (STAGE_DEPTH 1, the SQ fault count
-registered, the lead judged one word early before RUN) ran from synthesis to GDS in about nine
+registered, a member's lead judged one word early before RUN) ran from synthesis to GDS in about nine
 minutes: five for the partition and three for the top, on eight threads. The partition was then
 judged with the sign-off checks of timing and layout (slack, electrical, clocks, placement,
 routing, antenna, grid, macros):
