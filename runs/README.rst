@@ -187,3 +187,14 @@ Runs made before the first commit of the RTL they used name the commit that foll
      - 0 router
      - 4975.20 x 2593.08 um
      - ``route-final``
+   * - CI placement
+     - fcbc07e
+     - both
+     - detailed placement
+     - +0.532 / -0.491
+     - 0 / -1.44
+     -
+     -
+     -
+     - 1228.80 x 1844.64 um; 4975.20 x 2593.08 um
+     -

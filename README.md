@@ -34,6 +34,9 @@ earlier netlist. Every miss stands in `signoff/pending` with its figure. The mai
   corner, 2.77 ns at the slow one), whose budget does not yet allow for the top's line_clk tree, and sign-off finds no buffer at those ports,
   which abut the partitions' own pins. One output-queue endpoint of the top missed setup by
   0.29 ns in the last sign-off timing run of the top, on an earlier netlist.
+- The top's placed core_clk slack is -0.491 ns in the last CI placement, 11 ps beyond 5% of the
+  period; it moves by several tenths of a nanosecond between placements of one netlist, and the
+  routed top has +0.366 ns.
 - Power and static IR drop have not been judged, and no whole sign-off run of the top has been
   made (its DRC alone takes over an hour).
 - The partition (22,337 cells) and the top (24,909 cells) are well above the planned 17,000 and
@@ -51,8 +54,8 @@ given.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core_clk, placed, slow corner with 5% OCV (partition) | WNS >= -0.48 ns | +0.532 ns | CI placement, ea7cfd2 |
-| core_clk, placed, slow corner with 5% OCV (top) | WNS >= -0.48 ns | -0.268 ns, TNS -0.49 ns | CI placement, ea7cfd2 |
+| core_clk, placed, slow corner with 5% OCV (partition) | WNS >= -0.48 ns | +0.532 ns | CI placement, ea7cfd2 and fcbc07e |
+| core_clk, placed, slow corner with 5% OCV (top) | WNS >= -0.48 ns | -0.491 ns, TNS -1.44 ns (-0.268 ns at ea7cfd2, before the last layout settings); +0.366 ns once routed | CI placement, fcbc07e |
 | setup, routed partition, every corner and mode | >= 0 | -0.131 ns at the slow corner, 4 endpoints (depth-1 refill address into the SRAM) | sign-off timing and layout checks of `route-final`, 152ccd1 |
 | hold, routed partition, every corner and mode | >= 0 | +0.047 ns (fast corner) | sign-off timing and layout checks of `route-final`, 152ccd1 |
 | setup, routed top | >= 0 | +0.366 ns (flow report); -0.292 ns at one output-queue endpoint in the last sign-off timing run, on an earlier netlist | flow report of `route-final`, 152ccd1; `runs/records/top-signoff-timing-1.rst` |
@@ -96,7 +99,7 @@ SG13G2 and sky130A kits under `$PDK_ROOT`. `build/` is where every result goes.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` on a clean checkout (about 25 minutes) |
+| `bash .ci/run` | the test command: `make ci` on a clean checkout (21 minutes at fcbc07e) |
 | `make ci` | function checks of both levels with coverage and mutants, synthesis, placement of both levels (the partition routed for its views), placement and floorplan checks, equivalence of the placed partition, early sign-off of both levels |
 | `make bench` | the six testbench runs |
 | `make model` | the Murphi models (about ten minutes, outside CI) |
