@@ -179,10 +179,10 @@ Runs made before the first commit of the RTL they used name the commit that foll
    * - route-final
      - 152ccd1
      - top
-     - routed, flow report
-     - +0.366
+     - routed, sign-off timing
+     - +0.345
      - 0
-     - -1.24 (drop bus)
+     - -1.247 (drop bus)
      -
      - 0 router
      - 4975.20 x 2593.08 um

@@ -21,10 +21,18 @@ routed DEF files of that run.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, models, constraints and the layout flow of
-both levels exist at full size, both levels place, route and stream to GDS, and the partition
-has passed DRC, LVS, routing, antenna, grid, slack and clock checks of the sign-off command on an
-earlier netlist. Every miss stands in `signoff/pending` with its figure. The main open items:
+The design is **not signed off**.
+
+Closed at this commit: the specification, interface and design review; the Murphi models
+(`make model`); the full RTL of both levels at STAGE_DEPTH 1; the testbench (six runs passing,
+12.00 bytes a cycle into the destuffer at every depth, 98.9% of lines and 98.2% of branches
+covered); the constraints of both levels in both modes; equivalence of both synthesized netlists
+and of the placed partition; the floorplan, scan and placement checks of both levels; the
+partition's routing, antenna, grid, macro, electrical and clock checks at sign-off; and CI on a
+clean checkout.
+
+Both levels place, route and stream to GDS, and at STAGE_DEPTH 2 the partition passed DRC and
+LVS in two whole sign-off runs. Every miss stands in `signoff/pending` with its figure. Open:
 
 - The mutants check catches 23 of 30 mutants over all modules (85% needed) and 13 of 20 in
   control logic (70% needed).
@@ -32,11 +40,11 @@ earlier netlist. Every miss stands in `signoff/pending` with its figure. The mai
   STAGE_DEPTH 1 refill address that must reach the SRAM in the cycle of the request decode.
 - The routed top misses hold at the 164 drop-bus pins of the partitions (1.24 ns at the fast
   corner, 2.77 ns at the slow one), whose budget does not yet allow for the top's line_clk tree, and sign-off finds no buffer at those ports,
-  which abut the partitions' own pins. One output-queue endpoint of the top missed setup by
-  0.29 ns in the last sign-off timing run of the top, on an earlier netlist.
+  which abut the partitions' own pins. The top's minimum-period check fails by 0.258 ns at the
+  partitions' core_clk pins, from the recovery path of the partition's reset tree in its view.
 - The top's placed core_clk slack is -0.491 ns in the last CI placement, 11 ps beyond 5% of the
   period; it moves by several tenths of a nanosecond between placements of one netlist, and the
-  routed top has +0.366 ns.
+  routed top has +0.345 ns at sign-off.
 - Power and static IR drop have not been judged, and no whole sign-off run of the top has been
   made (its DRC alone takes over an hour).
 - The partition (22,337 cells) and the top (24,909 cells) are well above the planned 17,000 and
@@ -55,11 +63,11 @@ given.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | core_clk, placed, slow corner with 5% OCV (partition) | WNS >= -0.48 ns | +0.532 ns | CI placement, ea7cfd2 and fcbc07e |
-| core_clk, placed, slow corner with 5% OCV (top) | WNS >= -0.48 ns | -0.491 ns, TNS -1.44 ns (-0.268 ns at ea7cfd2, before the last layout settings); +0.366 ns once routed | CI placement, fcbc07e |
+| core_clk, placed, slow corner with 5% OCV (top) | WNS >= -0.48 ns | -0.491 ns, TNS -1.44 ns (-0.268 ns at ea7cfd2, before the last layout settings); +0.345 ns once routed (sign-off) | CI placement, fcbc07e |
 | setup, routed partition, every corner and mode | >= 0 | -0.131 ns at the slow corner, 4 endpoints (depth-1 refill address into the SRAM) | sign-off timing and layout checks of `route-final`, 152ccd1 |
 | hold, routed partition, every corner and mode | >= 0 | +0.047 ns (fast corner) | sign-off timing and layout checks of `route-final`, 152ccd1 |
-| setup, routed top | >= 0 | +0.366 ns (flow report); -0.292 ns at one output-queue endpoint in the last sign-off timing run, on an earlier netlist | flow report of `route-final`, 152ccd1; `runs/records/top-signoff-timing-1.rst` |
-| hold, routed top | >= 0 | -1.24 (fast), -2.77 (slow) ns (drop bus) | flow report of `route-final`, 152ccd1 |
+| setup, routed top | >= 0 | +0.345 ns; minimum period at the partitions' clock pins -0.258 ns | sign-off timing of `route-final`, 152ccd1 |
+| hold, routed top | >= 0 | -1.247 (fast), -2.772 (slow) ns at the drop bus | sign-off timing of `route-final`, 152ccd1 |
 | rate into the destuffer, backlogged | 12 bytes a cycle | 12.00 at STAGE_DEPTH 1, 2 and 3 | bench workload and `scripts/rate_check.sh`, ea7cfd2 |
 | request to destuffer input | <= 6 cycles | 5 cycles, held by an RTL assertion | bench, every run |
 | bench run time | < 40 s | 33.8 s for six runs | sign-off bench check, ea7cfd2 |
