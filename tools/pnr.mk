@@ -29,7 +29,7 @@ export NUM_CORES := $(PNR_THREADS)
 
 .PHONY: place place-line place-top route route-line route-top line-views gds \
   floorplan-check floorplan-check-line floorplan-check-top \
-  floorplan-check-routed floorplan-check-line-routed floorplan-check-top-routed layout-pictures pnr-force
+  floorplan-check-routed floorplan-check-line-routed floorplan-check-top-routed drop-buffers layout-pictures pnr-force
 
 place: place-line place-top
 place-line: $(LINE_DIR)/4_dplace.odb
@@ -147,6 +147,12 @@ floorplan-check-line-routed: $(LINE_DIR)/final.def
 floorplan-check-top-routed: $(TOP_DIR)/final.def
 	CHECK_LEVEL=top CHECK_DEF=$(TOP_DIR)/final.def CHECK_LEFS=$(LINE_VIEW).lef \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# the drop ports' buffers, which sign-off can't see inside the partition's timing view
+drop-buffers: $(LINE_DIR)/final.def $(TOP_DIR)/final.def
+	CHECK_LEVEL=line CHECK_DEF=$(LINE_DIR)/final.def openroad -exit -no_splash scripts/check_drop_buffers.tcl
+	CHECK_LEVEL=top CHECK_DEF=$(TOP_DIR)/final.def CHECK_LINE_LEF=$(LINE_VIEW).lef \
+	  openroad -exit -no_splash scripts/check_drop_buffers.tcl
 
 # pictures of the routed levels
 layout-pictures: $(LINE_DIR)/final.png $(TOP_DIR)/final.png
