@@ -8,6 +8,8 @@ all: test
 -include tools/tools.mk
 -include tools/pnr.mk
 -include tools/sim.mk
+-include tools/reset_check.mk
+-include tools/scan_flush.mk
 -include tb/tb.mk
 -include model/model.mk
 -include flow/flow.mk
