@@ -10,6 +10,7 @@ all: test
 -include tools/sim.mk
 -include tools/reset_check.mk
 -include tools/scan_flush.mk
+-include tools/flat_timing.mk
 -include tb/tb.mk
 -include model/model.mk
 -include flow/flow.mk
