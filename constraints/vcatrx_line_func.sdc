@@ -18,7 +18,16 @@ source /opt/signoff/sdc.tcl
 set line [at_mean_arrival line_clk]
 set drop_bus [get_ports {drop_data* drop_spe* drop_j1* drop_c1}]
 set_input_delay {*}$line -max 5.5 $drop_bus
-set_input_delay {*}$line -min 0.0 $drop_bus
+
+# The top's line_clk tree reaches this partition's clock pin up to 0.9 ns after the top's own pin
+# at the fast corner, and drop data may change as soon as the edge is at the top's pin. The
+# earliest arrival therefore lies 0.9 ns before the edge at the partition's clock pin, and the
+# partition pads its drop inputs for both trees. With several corners loaded, the registers' mean
+# arrival is taken at the fast corner, where the padding is decided.
+if {[catch {mean_clock_arrival line_clk} line_mean]} {
+    set line_mean [mean_clock_arrival line_clk fast_1p32V_m40C]
+}
+set_input_delay {*}$line -min [expr {-0.9 - $line_mean}] $drop_bus
 
 # Request, return, status and register buses run register to register across the boundary. The top
 # keeps 4.5 ns of each cycle for its side: about 0.5 ns clock to output, 1.0 ns for up to 2 mm of

@@ -15,7 +15,13 @@ source /opt/signoff/sdc.tcl
 set line [at_mean_arrival line_clk]
 set line_inputs [get_ports {drop_data* drop_spe* drop_j1* drop_c1 line_rst_n}]
 set_input_delay {*}$line -max 10.0 $line_inputs
-set_input_delay {*}$line -min 0.0 $line_inputs
+set_input_delay {*}$line -min 0.0 [get_ports line_rst_n]
+
+# as in functional mode, the earliest drop data lies 0.9 ns before the edge at the clock pin
+if {[catch {mean_clock_arrival line_clk} line_mean]} {
+    set line_mean [mean_clock_arrival line_clk fast_1p32V_m40C]
+}
+set_input_delay {*}$line -min [expr {-0.9 - $line_mean}] [get_ports {drop_data* drop_spe* drop_j1* drop_c1}]
 
 set core [at_mean_arrival core_clk]
 set core_inputs [get_ports {core_rst_n req_valid req_cmd* req_column* req_sq* cfg_valid cfg_write cfg_addr* cfg_wdata* scan_in*}]

@@ -96,6 +96,9 @@ Budgets at the pins
      - tester budget at 25 MHz
 
 Budgets count from the mean clock arrival at the registers behind the pins.
+The drop buses are the exception: their registers lie inside the partitions,
+and the top has no line_clk register, so their budget counts from the edge at
+the top's ``line_clk`` pin. Drop data may change as soon as that edge arrives.
 The design drives and expects a load of 10 fF and a driver no stronger than
 ``sg13g2_buf_2`` on each pin.
 

@@ -161,7 +161,7 @@ enters the last slot and moves the others on by one. The ended head stays in
 place until then, so at every depth the refill must arrive before the
 member's next read.
 
-The design uses ``STAGE_DEPTH`` 1. The refill timing is then as follows. A
+At ``STAGE_DEPTH`` 1 the refill timing is as follows. A
 member's bytes recur every 64 group bytes, which is 5.33 requests, so a member
 read in request *r* is read again in request *r* + 5 at the earliest. One
 request can end the words of all four members of one macro. Request *r* is in
@@ -260,9 +260,13 @@ present RTL at each depth gives:
      - 6,125
      - 12.00
 
-Depth 1 is nearest the plan and is the depth of the design. Every depth
-carries the full rate, which the rate check confirms by running the workload
-run at each depth.
+Depth 1 is nearest the plan and was the first choice. Routed, it missed setup
+at the slow corner by 0.131 ns on the refill address into the SRAMs, and by
+0.220 ns on the byte select into the return register once hold repair was kept
+off the refill address. Depth 2 met setup with 0.698 ns in hand on the same
+floorplan, for 589 more cells, so the design uses ``STAGE_DEPTH`` 2. Every
+depth carries the full rate, which the rate check confirms by running the
+workload run at each depth.
 
 No depth reaches the planned size. The partition has about 22,000 cells
 against the plan's 17,000, and the top about 25,000 (24,928 cells, 5,674
@@ -389,13 +393,13 @@ of 4 x (2 x ``STAGE_DEPTH`` + 5) bytes below that point:
 
   ``LEAD_LIMIT`` = 1,024 - 4 x (``STAGE_DEPTH`` + ``WRITE_QUEUE_DEPTH`` + 1)
 
-At depth 1 this is 1,000 bytes in RUN, and 996 bytes in ALIGN and LOAD. A
+At depth 2 this is 996 bytes in RUN, and 992 bytes in ALIGN and LOAD. A
 member gains one byte every 5.5 core cycles, so the margin covers the status
 latency many times over. In steady state the read side trails the slowest
 member by ``STAGE_DEPTH`` + 1 committed words plus the word being assembled and
-the write queue, at most 4 x (``STAGE_DEPTH`` + 6) = 28 bytes at depth 1. A
-member 899 bytes ahead of the slowest then leads by at most 927 bytes, which
-leaves 73 bytes to the limit at 48 us. A delay of 56 us (1,048 bytes) passes
+the write queue, at most 4 x (``STAGE_DEPTH`` + 6) = 32 bytes at depth 2. A
+member 899 bytes ahead of the slowest then leads by at most 931 bytes, which
+leaves 65 bytes to the limit at 48 us. A delay of 56 us (1,048 bytes) passes
 the limit and raises the delay alarm (R5).
 
 Request pipeline
@@ -963,9 +967,15 @@ those of the requirements:
      - shift
      - 10.0
 
-The partition's budgets follow from them. A drop pin of the partition sits
-behind the top's drop port, its buffer and a short wire from the die edge, so
-it gets the top's 5.1 ns plus 0.4 ns. The core_clk pins join registers of the
+The partition's budgets follow from them. The partitions abut the south edge,
+so each drop port of the top meets the drop pin of its partition directly, and
+the partition's own input buffer is the port's buffer. The drop pin gets the
+top's 5.1 ns plus 0.4 ns for that buffer and its wire. The top has no line_clk
+register, so its drop budget counts from the edge at its line_clk pin, and the
+top's tree reaches each partition's line_clk pin up to 0.9 ns later at the fast
+corner. The earliest drop input of the partition is therefore set 0.9 ns before
+the edge at its own clock pin, and the partition pads its drop inputs by the
+insertion delay of its own tree plus that 0.9 ns. The core_clk pins join registers of the
 two levels. The top keeps 4.5 ns of each cycle for its side of such a path:
 about 0.5 ns from clock to output, 1.0 ns for up to 2 mm of buffered wire at
 the slow corner, 1.0 ns for the fan-out to four partitions and the skew between
@@ -983,7 +993,7 @@ shift every partition port has the tester's 10 ns.
      - Output delay (ns)
    * - ``drop_*``
      - func
-     - 5.5
+     - 5.5 (earliest -0.9 from the clock pin)
      -
    * - ``req_*``, ``cfg_*`` in, ``rd_*``, ``stat_*``, ``cfg_*`` out
      - func

@@ -1,5 +1,5 @@
 `ifndef VCATRX_STAGE_DEPTH
-`define VCATRX_STAGE_DEPTH 1
+`define VCATRX_STAGE_DEPTH 2
 `endif
 
 package vcatrx_pkg;
