@@ -48,7 +48,8 @@
       "+test=core_reset",
       "+test=lom_sq",
       "+test=delay",
-      "+test=hdlc"
+      "+test=hdlc",
+      "+test=reset_edges"
     ]
   },
   "spec": "doc/specification.rst",

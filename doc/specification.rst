@@ -1070,7 +1070,8 @@ out, are described in Protocol models. The runs are named with
        and a member without a complete MFI2
    * - core_reset
      - ``core_rst_n`` during a register write (the write acts after the
-       reset), and an access in the first cycle after a core reset
+       reset), an access in the first cycle after a core reset, and
+       ``MEMBER_STATUS`` of all 64 members once the restarted group delivers
    * - lom_sq
      - one member falls silent in the middle of a packet (overrun stop, then
        loss of multiframe), relocks with another member's SQ, then an SQ of
@@ -1084,6 +1085,11 @@ out, are described in Protocol models. The runs are named with
        runts, empty frames and oversize frames at ``MAX_FRAME`` 200, then
        back-to-back short frames at line rate, then ``MAX_FRAME`` 2 with
        frames of 5 to 10 bytes that are delivered or cut inside one word
+   * - reset_edges
+     - a ``line_rst_n`` two line cycles after partition 2's ``drop_c1``,
+       released two cycles before partition 1's, with both partitions'
+       members preset after it. Neither ``drop_c1`` may start a frame, so
+       every preset member must still read unlocked after its next H4
 
 The rate check runs the workload at ``STAGE_DEPTH`` 1, 2 and 3, with
 ``VCATRX_STAGE_DEPTH`` defined to each value, and holds each to 12 bytes per

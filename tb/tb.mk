@@ -2,7 +2,7 @@
 BENCH_DIR ?= $(BUILD)/tb
 BENCH_DEFINES ?=
 BENCH_PERIOD_NS ?= 9.645
-BENCH_RUNS ?= workload caught_up core_reset lom_sq delay hdlc
+BENCH_RUNS ?= workload caught_up core_reset lom_sq delay hdlc reset_edges
 
 BENCH_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/ihp/*.sv)) \
 	$(sort $(wildcard rtl/line/*.sv)) $(sort $(wildcard rtl/top/*.sv))

@@ -430,11 +430,10 @@ package vcatrx_test_pkg;
       end
     endtask
 
-    task check_member_status(int m);
+    // the expected MFI is not checked close to the member's h4, which the read may straddle
+    task check_member_lock(int m);
       bit [31:0] data;
       longint f;
-      longint expected;
-      longint difference;
       int k;
       int mfi;
       reg_read(member_address(m, MEMBER_STATUS), data);
@@ -442,6 +441,13 @@ package vcatrx_test_pkg;
       mfi = stimulus.mfi_of(m, (k > H4_INDEX + 40) ? f : f - 1);
       if (!data[0] || data[23:16] != stimulus.sq[m] || (k > H4_INDEX - 10 && k < H4_INDEX + 40) == 0 && data[15:4] != mfi)
         fail($sformatf("MEMBER_STATUS of member %0d reads %08x, expected locked, SQ %0d, MFI %0d", m, data, stimulus.sq[m], mfi));
+    endtask
+
+    task check_member_status(int m);
+      bit [31:0] data;
+      longint expected;
+      longint difference;
+      check_member_lock(m);
 
       // the write position trails the drop bus by the line fifo and the word assembly
       reg_read(member_address(m, POSITION), data);
@@ -643,7 +649,88 @@ package vcatrx_test_pkg;
       start_group();
       wait_frames(20, 100.0, "the group restarted");
       reg_expect(ALARM, 32'h1F, 0, "ALARM after the restart");
+
+      // every member has passed at least one h4 since its preset
+      for (int m = 0; m < MEMBERS; m++) check_member_lock(m);
       stop_and_count(1);
+    endtask
+
+    // stimulus cycle on the drop bus, a little after the edge that started it
+    task wait_cycle(longint value);
+      do begin
+        @(posedge bus.line_clk);
+        #0.1;
+      end while (stimulus.cycle < value + 1);
+      if (stimulus.cycle != value + 1) fail($sformatf("drop bus at cycle %0d, not %0d", stimulus.cycle - 1, value));
+    endtask
+
+    // A line reset that starts two line cycles after the drop_c1 of partition 2, when its FIFO entry is written but
+    // not yet read, and ends two line cycles before the drop_c1 of partition 1, which then falls in the third cycle
+    // after the release. Neither drop_c1 may be taken, so the members of both partitions, preset right after the
+    // release, must stay unlocked until the next frame start although their j1 and h4 pass before it.
+    task run_reset_edges();
+      longint start1;
+      longint start2;
+      longint first[MEMBERS];
+      longint f;
+      int k;
+      int members[$];
+      bit passed;
+      bit [31:0] data;
+      configure(12, 150);
+
+      // partition 1 starts its frames 36 line cycles after partition 2
+      stimulus.phase_shift[1] = stimulus.phase_shift[2] - 36;
+      stimulus.update_offsets();
+      start_up();
+
+      start2 = stimulus.cycle + 40;
+      while ((start2 + stimulus.phase_shift[2]) % LINE_CYCLES_PER_FRAME != 0) start2++;
+      start1 = start2;
+      while ((start1 + stimulus.phase_shift[1]) % LINE_CYCLES_PER_FRAME != 0) start1++;
+      $display("frame starts at drop cycle %0d (partition 2) and %0d (partition 1)", start2, start1);
+
+      // core_clk never rises within 0.2 ns of a line_clk edge at these periods
+      wait_cycle(start2);
+      repeat (2) @(posedge bus.line_clk);
+      #0.2;
+      bus.line_rst_n = 0;
+      wait_cycle(start1 - 2);
+      #2.9;
+      bus.line_rst_n = 1;
+      repeat (3) @(posedge bus.line_clk);
+      stimulus.mark_reset();
+
+      for (int m = 16; m < 48; m++) begin
+        members.push_back(m);
+        stimulus.member_phase(m, f, k);
+        first[m] = f + 1;
+      end
+
+      // The presets carry the MFI of the second vc-4 after the release, the first h4 that a member
+      // may count. A member that counts an earlier h4 only mismatches once and still reads locked.
+      wait_us(1.0);
+      foreach (members[i]) preset_member(members[i], stimulus.mfi_of(members[i], first[members[i]] + 1), stimulus.h4_sq[members[i]]);
+
+      // every member passes the h4 of its first vc-4 after the release
+      do begin
+        repeat (16) @(posedge bus.line_clk);
+        passed = 1;
+        foreach (members[i]) begin
+          stimulus.member_phase(members[i], f, k);
+          if (f < first[members[i]] || f == first[members[i]] && k < H4_INDEX + 40) passed = 0;
+        end
+      end while (!passed && stimulus.cycle < start2 + LINE_CYCLES_PER_FRAME);
+      if (stimulus.cycle + 800 > start2 + LINE_CYCLES_PER_FRAME) begin
+        fail($sformatf("the members' h4 comes too close to the next frame start, at drop cycle %0d", stimulus.cycle));
+        return;
+      end
+
+      foreach (members[i]) begin
+        reg_read(member_address(members[i], MEMBER_STATUS), data);
+        if (data[0]) fail($sformatf("member %0d locked before the frame start after the line reset", members[i]));
+      end
+      if (stimulus.cycle >= start2 + LINE_CYCLES_PER_FRAME) fail("the member checks ran past the next frame start");
     endtask
 
     // The fastest member falls silent mid-packet. While its timeout runs, another fast member of
@@ -977,6 +1064,7 @@ package vcatrx_test_pkg;
         "lom_sq": run_lom_sq();
         "delay": run_delay();
         "hdlc": run_hdlc();
+        "reset_edges": run_reset_edges();
         default: fail($sformatf("unknown run %s", name));
       endcase
     endtask
