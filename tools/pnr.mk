@@ -29,7 +29,7 @@ export NUM_CORES := $(PNR_THREADS)
 
 .PHONY: place place-line place-top route route-line route-top line-views gds \
   floorplan-check floorplan-check-line floorplan-check-top \
-  floorplan-check-routed floorplan-check-line-routed floorplan-check-top-routed drop-buffers layout-pictures pnr-force
+  floorplan-check-routed floorplan-check-line-routed floorplan-check-top-routed drop-buffers layout-kits layout-pictures pnr-force
 
 place: place-line place-top
 place-line: $(LINE_DIR)/4_dplace.odb
@@ -153,6 +153,10 @@ drop-buffers: $(LINE_DIR)/final.def $(TOP_DIR)/final.def
 	CHECK_LEVEL=line CHECK_DEF=$(LINE_DIR)/final.def openroad -exit -no_splash scripts/check_drop_buffers.tcl
 	CHECK_LEVEL=top CHECK_DEF=$(TOP_DIR)/final.def CHECK_LINE_LEF=$(LINE_VIEW).lef \
 	  openroad -exit -no_splash scripts/check_drop_buffers.tcl
+
+# the routed netlists hold IHP cells alone, like the synthesized ones (make synth-kits)
+layout-kits: $(LINE_DIR)/final.v $(TOP_DIR)/final.v
+	scripts/check_kits.sh $^
 
 # pictures of the routed levels
 layout-pictures: $(LINE_DIR)/final.png $(TOP_DIR)/final.png
