@@ -15,6 +15,7 @@ all: test
 -include model/model.mk
 -include flow/flow.mk
 -include scripts/scripts.mk
+-include scripts/sky130_compare/compare.mk
 
 clean:
 	rm -rf $(BUILD)/*
