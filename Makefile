@@ -48,9 +48,18 @@ ci-early: ci-layout
 	$(SIGNOFF) run signoff/vcatrx_line.toml --early $(BUILD)/pnr/vcatrx_line/3_gplace.def --out $(CI_OUT)/vcatrx_line-early
 	$(SIGNOFF) run signoff/vcatrx.toml --early $(BUILD)/pnr/vcatrx/3_gplace.def --out $(CI_OUT)/vcatrx-early
 
-# every level from a clean checkout to GDS, then the sign-off of each level and the project's own checks
+# every level from a clean checkout to GDS, then the sign-off of each level and the project's own
+# checks; every step runs, and the target fails if any of them failed
+OWN_CHECKS := synth-kits layout-kits scan-flush reset-check drop-buffers flat-timing port-skew \
+  ir-sum current-density sky130-compare
+
 .PHONY: signoff
-signoff: synth route
-	scripts/rate_check.sh
-	$(SIGNOFF) run signoff/vcatrx_line.toml --out $(BUILD)/signoff/vcatrx_line-full
-	$(SIGNOFF) run signoff/vcatrx.toml --out $(BUILD)/signoff/vcatrx-full
+signoff: synth synth-sky130 route
+	@status=0; \
+	scripts/rate_check.sh || status=1; \
+	$(SIGNOFF) run signoff/vcatrx_line.toml --out $(BUILD)/signoff/vcatrx_line-full || status=1; \
+	$(SIGNOFF) run signoff/vcatrx.toml --out $(BUILD)/signoff/vcatrx-full || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status
