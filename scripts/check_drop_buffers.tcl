@@ -40,7 +40,8 @@ read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 
 # The top: each drop port meets its own partition's drop pin and nothing else. The partition: each
-# drop pin drives one buffer and nothing else, where timing repair may have made it an inverter.
+# drop pin drives buffers alone, where timing repair may have made one an inverter and hold repair
+# may have put a delay cell first.
 set ports 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -53,21 +54,23 @@ foreach bterm [$block getBTerms] {
     if {![regexp {^drop_(data|spe|j1|c1)(\[\d+\])?$} $name]} {
       continue
     }
-    set expected "a buffer"
+    set expected "buffers"
   }
   incr ports
   set pins [loads [$bterm getNet]]
   set names [lmap iterm $pins {pin_name $iterm}]
-  if {[llength $pins] != 1} {
-    result $name 0 "[llength $pins] loads ($names), expected $expected alone"
-  } elseif {$level eq "top"} {
-    if {[lindex $names 0] ne $expected} {
-      result $name 0 "load [lindex $names 0], expected $expected"
+  if {$level eq "top"} {
+    if {[llength $pins] != 1 || [lindex $names 0] ne $expected} {
+      result $name 0 "loads: $names, expected $expected alone"
     }
+  } elseif {![llength $pins]} {
+    result $name 0 "no load, expected $expected"
   } else {
-    set master [[[lindex $pins 0] getInst] getMaster]
-    if {![regexp {^sg13g2_(buf|inv)_\d+$} [$master getName]]} {
-      result $name 0 "load [lindex $names 0] is a [$master getName], expected a buffer or inverter"
+    foreach iterm $pins {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![regexp {^sg13g2_(buf|inv|dlygate4sd[123])_\d+$} $master]} {
+        result $name 0 "load [pin_name $iterm] is a $master, expected a buffer, inverter or delay cell"
+      }
     }
   }
 }
