@@ -66,3 +66,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the two chains of the top stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch (sg13g2_dllrq_1) where the top's first scan chain passes from the reg_clk tree to the core_clk tree"
