@@ -49,6 +49,14 @@ scheme = "qualified"
 from = ["u_reg_port.write_in", "u_reg_port.address_in", "u_reg_port.wdata_in", "u_reg_port.core_rdata"]
 reason = "access words held while the synchronized request or acknowledge level that qualifies them is up"
 
+# The partitions are timed and checked by their own views here; each releases both resets through
+# reset synchronizers of its own, which its sign-off checks.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "line_rst_n"]
+to = ["u_line*.core_rst_n", "u_line*.line_rst_n"]
+reason = "core_rst_n and line_rst_n pass on to the four partitions, each of which releases them through its own two-flop reset synchronizers"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
