@@ -7,6 +7,10 @@ and from the sign-off command where a sign-off run was made. Overflow is the glo
 The records in ``records/`` give the failing paths or report lines, the diagnosis and the fix.
 Runs made before the first commit of the RTL they used name the commit that followed them.
 
+The RTL is frozen at commit 096a086, which set STAGE_DEPTH 2 after ``line-route-4``. Later runs
+use that RTL, and an RTL change from there on needs a reason from a report, a review or a
+failing test, named in its record.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 10 8 12 10 9 10 12 8 14 13
@@ -198,3 +202,58 @@ Runs made before the first commit of the RTL they used name the commit that foll
      -
      - 1228.80 x 1844.64 um; 4975.20 x 2593.08 um
      -
+   * - line-route-4, run A: depth 1, hold repair keeps setup
+     - 018bb50 with the change
+     - partition
+     - routed
+     - -0.220
+     - -0.452
+     - +0.066
+     - all with free tracks
+     - 0 router
+     - 1,186,713 um2 of cells (51%)
+     - ``line-route-4``
+   * - line-route-4, run B: STAGE_DEPTH 2
+     - 096a086
+     - partition
+     - routed
+     - +0.698
+     - 0
+     - +0.035
+     - all with free tracks
+     - 0 router
+     - 1,220,051 um2 of cells (52%)
+     - ``line-route-4``
+   * - top-route-3, first partition constraint
+     - 096a086 (earlier drop constraint)
+     - top
+     - routed, sign-off timing
+     - +0.244
+     - 0
+     - +0.090
+     - small
+     - 0 router
+     -
+     - ``top-route-3``
+   * - line-signoff-3
+     - 096a086
+     - partition
+     - whole sign-off
+     - +0.536
+     - 0
+     - +0.031
+     - all with free tracks
+     - 0 router, 0 deck, LVS clean
+     - die 2,350,880 um2, 52.2%
+     - ``line-signoff-3``
+   * - top-route-3
+     - 096a086
+     - top
+     - routed, sign-off timing
+     - +0.903
+     - 0
+     - +0.086
+     - small
+     - 0 router
+     - die 13,364,860 um2
+     - ``top-route-3``
