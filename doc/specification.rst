@@ -1066,8 +1066,10 @@ out, are described in Protocol models. The runs are named with
        low one cycle in ten, a ``reg_rst_n`` during a register write, a stall
        long enough for an overrun stop and realignment with no packet
        replayed, and a ``line_rst_n`` in mid-traffic with a preset written
-       right after it, members that reacquire from H4 alone, a wrong preset
-       and a member without a complete MFI2
+       right after it, members that reacquire from H4 alone, wrong presets
+       (one member in each lane of one partition and one more), each of
+       which raises LOM and reads unlocked in HUNT, and a member without a
+       complete MFI2
    * - core_reset
      - ``core_rst_n`` during a register write (the write acts after the
        reset), an access in the first cycle after a core reset, and

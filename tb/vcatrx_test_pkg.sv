@@ -181,11 +181,15 @@ package vcatrx_test_pkg;
       reg_write(member_address(m, PRESET), 32'h8000_0000 | ((sq & 8'hFF) << 12) | (mfi & 12'hFFF));
     endtask
 
+    longint preset_frame[MEMBERS];
+
     task preset_members(int members[$], int mfi_error = 0, real limit_us = 300.0);
       realtime deadline = $realtime + limit_us * 1000.0;
       while (members.size() != 0) begin
         int chosen = -1;
         int mfi = -1;
+        longint f;
+        int k;
         foreach (members[i]) begin
           mfi = stimulus.preset_mfi(members[i]);
           if (mfi >= 0) begin
@@ -201,6 +205,8 @@ package vcatrx_test_pkg;
           @(posedge bus.reg_clk);
           continue;
         end
+        stimulus.member_phase(members[chosen], f, k);
+        preset_frame[members[chosen]] = f;
         preset_member(members[chosen], mfi + mfi_error, stimulus.h4_sq[members[chosen]]);
         members.delete(chosen);
       end
@@ -809,11 +815,11 @@ package vcatrx_test_pkg;
     endtask
 
     // after a line reset in mid-traffic four members acquire from h4 alone, starting at mfi1 = 14,
-    // and one member gets a wrong preset. The hunting members move to 48 us behind the fastest
+    // and five members get a wrong preset. The hunting members move to 48 us behind the fastest
     // member while the line is in reset, so that the group starts with a small spread and the
     // reset can come one frame after the start.
     int hunting[$];
-    int wrong;
+    int wrong[$];
     int broken;
     longint release_cycle;
 
@@ -823,8 +829,8 @@ package vcatrx_test_pkg;
       release_cycle = (LINE_CYCLES_PER_FRAME - stimulus.phase_shift[0]) + LINE_CYCLES_PER_FRAME - 320;
       hunting = '{slow_member};
       for (int m = 3; hunting.size() < 4; m += 19) if (m % 64 != fast_member && m % 64 != slow_member) hunting.push_back(m % 64);
-      wrong = (fast_member + 1) % MEMBERS;
-      while (wrong inside {hunting} || wrong == slow_member) wrong = (wrong + 1) % MEMBERS;
+      wrong = '{(fast_member + 1) % MEMBERS};
+      while (wrong[0] inside {hunting} || wrong[0] == slow_member) wrong[0] = (wrong[0] + 1) % MEMBERS;
       foreach (hunting[i]) stimulus.set_delay(hunting[i], DELAY_48US);
       first = first_usable_vc4(hunting[0], release_cycle + 4);
       for (int i = 1; i < hunting.size(); i++)
@@ -833,21 +839,75 @@ package vcatrx_test_pkg;
       // a member of partition 3 hunts beside them, but its h4 at mfi1 = 0 carries 6, so mfi1 = 1
       // follows no 0 and its mfi2 stays incomplete
       broken = 50;
-      while (broken inside {hunting} || broken == wrong || broken == fast_member || broken == slow_member) broken += 4;
+      while (broken inside {hunting, wrong} || broken == fast_member || broken == slow_member) broken += 4;
       stimulus.set_delay(broken, DELAY_48US);
       if (first_usable_vc4(broken, release_cycle + 4) != first) fail($sformatf("member %0d starts its multiframe elsewhere", broken));
       stimulus.broken_frame[broken] = first + 2;
       stimulus.broken_mfi1[broken] = 6;
       stimulus.mfi0 = floor_mod(16 * 77 + 14 - first, MFI_MODULUS);
 
+      // members 8 to 11 of one partition, one in each lane of its mfi tracker, also get a wrong preset
+      for (int n = 0; n < 4 && wrong.size() == 1; n++) begin
+        bit free = 1;
+        for (int m = 16 * n + 8; m < 16 * n + 12; m++)
+          if (m inside {hunting, wrong, broken, 37} || m == fast_member || m == slow_member) free = 0;
+        if (free) for (int m = 16 * n + 8; m < 16 * n + 12; m++) wrong.push_back(m);
+      end
+      if (wrong.size() != 5) fail("no partition is free for four wrong presets");
+
       // the hunting members join the others until the line reset
       stimulus.delay = saved;
       stimulus.update_offsets();
     endfunction
 
+    // LINE_ALARM must come to hold exactly the LOM bits of the given members
+    task wait_line_alarms(int members[$], real limit_us, string reason);
+      bit [15:0] expected[4] = '{default: 0};
+      bit [31:0] data;
+      bit done;
+      realtime deadline = $realtime + limit_us * 1000.0;
+      foreach (members[i]) expected[members[i] / 16][members[i] % 16] = 1;
+      do begin
+        done = 1;
+        for (int n = 0; n < 4; n++) begin
+          reg_read(line_alarm_address(n), data);
+          if (data[15:0] & ~expected[n]) fail($sformatf("LINE_ALARM of partition %0d reads %04x after %s, expected %04x", n, data[15:0], reason, expected[n]));
+          if (data[15:0] != expected[n]) done = 0;
+        end
+        if (!done && $realtime > deadline) begin
+          fail($sformatf("LINE_ALARM short of the LOM bits %04x %04x %04x %04x %0.0f us after %s", expected[3], expected[2], expected[1], expected[0], limit_us, reason));
+          return;
+        end
+        if (!done) wait_us(2.0);
+      end while (!done);
+      foreach (members[i]) reg_expect(member_address(members[i], MEMBER_ALARM), 1, 1, $sformatf("MEMBER_ALARM of member %0d after %s", members[i], reason));
+      reg_expect(ALARM, ALARM_LOM, ALARM_LOM, $sformatf("ALARM after %s", reason));
+    endtask
+
+    // A member preset 5 frames ahead mismatches at the h4 of its preset frame and the two after
+    // it, and leaves LOCK at the third. Its next two h4s cannot take both MFI2 and SQ again, so it
+    // must read unlocked between the first of them and the h4 after them.
+    task check_hunting(int m);
+      longint hunt = preset_frame[m] + 3;
+      longint f;
+      int k;
+      bit [31:0] data;
+      forever begin
+        stimulus.member_phase(m, f, k);
+        if (f > hunt || f == hunt && k > H4_INDEX + 40) break;
+        @(posedge bus.line_clk);
+      end
+      reg_read(member_address(m, MEMBER_STATUS), data);
+      stimulus.member_phase(m, f, k);
+      if (f > hunt + 2 || f == hunt + 2 && k > H4_INDEX - 10)
+        fail($sformatf("member %0d was checked after the second h4 of its hunt", m));
+      else if (data[0])
+        fail($sformatf("MEMBER_STATUS of member %0d reads %08x after it lost its lock on mismatches, expected unlocked", m, data));
+    endtask
+
     task line_reset_case();
       int others[$];
-      for (int m = 0; m < MEMBERS; m++) if (!(m inside {hunting}) && m != wrong && m != broken) others.push_back(m);
+      for (int m = 0; m < MEMBERS; m++) if (!(m inside {hunting, wrong}) && m != broken) others.push_back(m);
       if (stimulus.cycle > release_cycle - 200) fail("the line reset comes too late for its planned frame start");
       while (stimulus.cycle < release_cycle - 78) @(posedge bus.line_clk);
       board.open_resync();
@@ -865,23 +925,26 @@ package vcatrx_test_pkg;
       reg_write(ALARM, 32'h1F);
       reg_expect(ALARM, 32'h1F, 0, "ALARM cleared after the line reset");
 
-      preset_members('{wrong}, 5);
+      preset_members(wrong, 5);
       preset_members(others);
-      wait_alarm(ALARM_LOM, 400.0, "a wrong preset");
-      reg_expect(member_address(wrong, MEMBER_ALARM), 1, 1, "MEMBER_ALARM after a wrong preset");
-      reg_expect(line_alarm_address(wrong / 16), 32'hFFFF, 1 << (wrong % 16), "LINE_ALARM after a wrong preset");
+      wait_line_alarms(wrong, 400.0, "wrong presets");
       reg_expect(STATUS, 32'h3, IDLE, "STATUS while members acquire");
+      foreach (wrong[i]) check_hunting(wrong[i]);
       wait_locked(hunting[1], 300.0);
       wait_us(5.0);
       reg_expect(member_address(broken, MEMBER_STATUS), 1, 0, "MEMBER_STATUS of a member without mfi2");
-      preset_members('{wrong, broken});
+      begin
+        int relocking[$] = wrong;
+        relocking.push_back(broken);
+        preset_members(relocking);
+      end
       wait_state(RUN, 300.0, "acquisition from h4");
       wait_frames(20, 100.0, "acquisition from h4");
       foreach (hunting[i]) check_member_status(hunting[i]);
-      check_member_status(wrong);
+      foreach (wrong[i]) check_member_status(wrong[i]);
       check_member_status(broken);
       check_member_status(fast_member);
-      reg_write(member_address(wrong, MEMBER_ALARM), 1);
+      foreach (wrong[i]) reg_write(member_address(wrong[i], MEMBER_ALARM), 1);
       reg_expect(ALARM, 32'h1F, 0, "ALARM after the relock");
     endtask
 
