@@ -116,7 +116,7 @@ Mutant 2 lowers ``stat_ref_word`` by one word whenever member 0 has an odd numbe
 pending. The scheduler uses it only as the column of ALIGN step A, and step B adds the relative
 status values back to it, so the start word stays the same. The two differ only when a member's
 start word lies 1,023 words or more past the commit word of member 0, where the saturated
-``stat_start_max`` moves the start word by one. Such a group fails the lead limit long before it
+``stat_start_max`` moves the start word by one. Such a group fails LEAD_LIMIT long before it
 commits, and shows the same delay alarm either way. Mutant 28 counts member 13 of each partition
 in ``stat_sq_fault`` while it is not reported as locked. ``ALARM[1]`` is only set while every
 partition reports ``stat_locked``, which needs member 13 to be reported as locked, and while
