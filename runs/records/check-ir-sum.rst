@@ -114,3 +114,24 @@ the worst via would still be at 0.31 of its limit. The RTL now in the tree is at
 so these figures stand for the ``route-final`` layout only. ``make ir-sum`` and
 ``make current-density`` run both checks again whenever the layout, the constraints, the design
 files or the bench change.
+
+STAGE_DEPTH 2 layout
+--------------------
+
+On the layout of commit 096a086, run at ed3f411 from a checkout whose ``build`` held that layout,
+both checks passed:
+
+.. code-block:: text
+
+   vcatrx_line   VDD              0.391  pass        _25165_ (427.678, 354.9)
+   vcatrx_line   VSS              0.366  pass        FILLER_270_596 (286.56, 1024.38)
+   vcatrx        VDD              0.496  pass        FILLER_149_5174 (2483.76, 2449.44)
+   vcatrx        VSS              0.521  pass        _26473_ (2467.68, 2452.93)
+   PASS ir_sum: VDD drops at most 0.887 mV over the levels (budget 36 mV)
+   PASS current_density: worst Metal1 of vcatrx_line VSS at 0.0886 of its limit
+
+The top's power came to 107.7 mW with the four partitions at 20.97 mW each. A first attempt gave
+the layouts as absolute paths outside the checkout (``IR_LINE_LAYOUT=/var/cache/...``). The
+sign-off runs then recorded no DEF among their inputs, and ``ir_sum.py`` refused them as a run of
+another layout. The checks therefore need the layouts under the checkout's ``build``, as
+``make signoff`` gives them.
