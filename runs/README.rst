@@ -257,3 +257,14 @@ failing test, named in its record.
      - 0 router
      - die 13,364,860 um2
      - ``top-route-3``
+   * - top-signoff-1
+     - 6161fea (layout of 096a086)
+     - top
+     - whole sign-off, DRC unfinished
+     - +0.903
+     - 0
+     - +0.086
+     - small
+     - 0 router, LVS clean, DRC 0 in the decks that ended
+     - die 13,364,860 um2, 107.7 mW
+     - ``top-signoff-1``

@@ -1,0 +1,15 @@
+name,figure,value
+vcatrx_line,bench_destuffer_bytes_per_cycle,12
+vcatrx_line,cell_area_um2,661911
+vcatrx_line,core_area_um2,2.34142e+06
+vcatrx_line,die_area_um2,2.35088e+06
+vcatrx_line,excepted_endpoints,112
+vcatrx_line,exceptions,12
+vcatrx_line,hold_slack_ns,0.03078
+vcatrx_line,max_delays_ns,9.6
+vcatrx_line,period_ns,9.645
+vcatrx_line,power_mw,20.9659
+vcatrx_line,setup_slack_ns,0.536096
+vcatrx_line,synth_cells,22922
+vcatrx_line,timed_endpoints,32108
+vcatrx_line,wire_length_um,3.22625e+06

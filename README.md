@@ -12,77 +12,89 @@ with the sky130 wrappers is kept as a synthesized reference.
 
 ![Routed partition vcatrx_line](doc/images/vcatrx_line.png)
 
-The routed partition (run `route-final`, commit 152ccd1): the four SRAMs sit in the
+The routed partition (run `line-signoff-3`, layout of commit 096a086): the four SRAMs sit in the
 corners with their pins facing the central logic band, the drop bus enters through the south
 corridor, and every other signal leaves through the north corridor. The top, with the four
 partitions on its south edge and the process-monitor keep-out north of `u_line2`, is in
-`doc/images/vcatrx.png`. Both pictures are drawn by `scripts/layout_picture.tcl` from the
-routed DEF files of that run.
+`doc/images/vcatrx.png` (run `top-route-3`, same commit). Both pictures are drawn by
+`scripts/layout_picture.tcl` from the routed DEF files.
 
 ## Status
 
-The design is **not signed off**.
+The design is **not signed off**. The RTL is frozen at commit 096a086 (STAGE_DEPTH 2): from there
+on an RTL change needs a reason from a report, a review or a failing test.
 
-Closed at this commit: the specification, interface and design review; the Murphi models
-(`make model`); the full RTL of both levels at STAGE_DEPTH 1; the testbench (six runs passing,
-12.00 bytes a cycle into the destuffer at every depth, 98.9% of lines and 98.2% of branches
-covered); the constraints of both levels in both modes; equivalence of both synthesized netlists
-and of the placed partition; the floorplan, scan and placement checks of both levels; the
-partition's routing, antenna, grid, macro, electrical and clock checks at sign-off; and CI on a
-clean checkout.
+Both levels are synthesized, placed, routed and streamed to GDS by `make route`, and both went
+through a whole `signoff run`. Figures below come from the layout of commit 096a086, which later
+commits leave unchanged (they touch the testbench, the sign-off configuration, checks and
+documents).
 
-Both levels place, route and stream to GDS, and at STAGE_DEPTH 2 the partition passed DRC and
-LVS in two whole sign-off runs. Every miss stands in `signoff/pending` with its figure. Open:
+Closed: the specification, interface and design review; the Murphi models (`make model`); the
+RTL of both levels; the testbench (seven runs, 12.00 bytes a cycle into the destuffer at every
+depth); the constraints of both levels in both modes; equivalence of the synthesized and routed
+netlists; every layout check of the partition's whole sign-off, DRC and LVS included; setup and
+hold of both routed levels at every corner in both modes; the project's own checks (scan flush
+through the ten chains, the four-state reset check, flat timing and port skew across the levels,
+the floorplan and placement checks, the IR sum and current density, the rate at every depth, the
+sky130 packet comparison, the kit checks and the drop-port buffers); and CI on a clean checkout.
 
-- The mutants check catches 23 of 30 mutants over all modules (85% needed) and 13 of 20 in
-  control logic (70% needed).
-- The routed partition misses setup by 0.131 ns at the slow corner on four endpoints, the
-  STAGE_DEPTH 1 refill address that must reach the SRAM in the cycle of the request decode.
-- The routed top misses hold at the 164 drop-bus pins of the partitions (1.24 ns at the fast
-  corner, 2.77 ns at the slow one), whose budget does not yet allow for the top's line_clk tree, and sign-off finds no buffer at those ports,
-  which abut the partitions' own pins. The top's minimum-period check fails by 0.258 ns at the
-  partitions' core_clk pins, from the recovery path of the partition's reset tree in its view.
-- The top's placed core_clk slack is -0.491 ns in the last CI placement, 11 ps beyond 5% of the
-  period; it moves by several tenths of a nanosecond between placements of one netlist, and the
-  routed top has +0.345 ns at sign-off.
-- Power and static IR drop have not been judged, and no whole sign-off run of the top has been
-  made (its DRC alone takes over an hour).
-- The partition (22,337 cells) and the top (24,909 cells) are well above the planned 17,000 and
-  16,000 cells. The locked limits plan 34,000 and 32,000, twice the requirements' figures, so the
-  sign-off size check does not show this.
-- The scan flush simulation, the four-state reset check, flat timing across the levels, the IR
-  sum of the levels, current density, port skew at the top and the sky130 packet comparison are
-  not written yet. `make signoff` runs the whole flow, the rate check and both sign-off runs,
-  but not these scripts. The RTL is not frozen.
+Open, each in `signoff/pending` with its figure:
+
+- Mutants: the top's draw catches 25 of 30 over all modules (85% needed); control logic passes
+  with 14 of 20, and the partition's own draw passes with 26 of 30. The top's five survivors
+  change no port behaviour that the specification lets a test see (`runs/records/mutants-2.rst`).
+- Sign-off reads each partition at the top by its timing view, so two of its items cannot see
+  what the abutted partitions do at the 164 drop ports: the port-buffer item finds no buffer
+  (the partition's own input buffer is the port's buffer), and the parasitics item finds no wire
+  on the drop nets (each port shape coincides with its partition's pin). Both stand as `tool:`
+  rows, with `make drop-buffers` as the stand-in check.
+- The top's whole sign-off (`top-signoff-1`): every item passes except the two `tool:` rows and
+  the mutants, once the lockup latch and the resets that pass on to the partitions were listed
+  (a rerun of those two items passed). Its LVS passes. Its DRC had not ended when these figures
+  were taken: the main, front-end, well and five of the six extra-rule decks reported no error,
+  and the sixth extra-rule deck was still running on one core after two hours.
+- The partition (22,926 cells) and the top (24,928 cells) are well above the requirements'
+  17,000 and 16,000. The locked limits plan 34,000 and 32,000, twice the requirements' figures,
+  so the sign-off size check passes; this misstatement stands as the project row `planned_size`.
+- The static IR drop is judged with the supply ideal at every supply pin of a level (the
+  partition's TopMetal1 pins, the top's TopMetal2 pins), as no package or chip grid is known.
 
 ## Targets and results
 
-Figures come from the run named beside them. CI runs are made on a clean checkout of the commit
-given.
+Figures come from the run named beside them (records in `runs/records/`).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core_clk, placed, slow corner with 5% OCV (partition) | WNS >= -0.48 ns | +0.532 ns | CI placement, ea7cfd2 and fcbc07e |
-| core_clk, placed, slow corner with 5% OCV (top) | WNS >= -0.48 ns | -0.491 ns, TNS -1.44 ns (-0.268 ns at ea7cfd2, before the last layout settings); +0.345 ns once routed (sign-off) | CI placement, fcbc07e |
-| setup, routed partition, every corner and mode | >= 0 | -0.131 ns at the slow corner, 4 endpoints (depth-1 refill address into the SRAM) | sign-off timing and layout checks of `route-final`, 152ccd1 |
-| hold, routed partition, every corner and mode | >= 0 | +0.047 ns (fast corner) | sign-off timing and layout checks of `route-final`, 152ccd1 |
-| setup, routed top | >= 0 | +0.345 ns; minimum period at the partitions' clock pins -0.258 ns | sign-off timing of `route-final`, 152ccd1 |
-| hold, routed top | >= 0 | -1.247 (fast), -2.772 (slow) ns at the drop bus | sign-off timing of `route-final`, 152ccd1 |
-| rate into the destuffer, backlogged | 12 bytes a cycle | 12.00 at STAGE_DEPTH 1, 2 and 3 | bench workload and `scripts/rate_check.sh`, ea7cfd2 |
+| setup, routed partition, every corner and mode | >= 0 | +0.536 ns (slow) | `line-signoff-3`, 096a086 |
+| hold, routed partition, every corner and mode | >= 0 | +0.031 ns (fast) | `line-signoff-3`, 096a086 |
+| setup, routed top | >= 0 | +0.903 ns (slow); minimum period met | `top-route-3`, 096a086 |
+| hold, routed top | >= 0 | +0.086 ns; drop pins +0.370 ns (fast) and +0.911 ns (slow) | `top-route-3`, 096a086 |
+| flat timing, both levels, slow and fast, func and shift | >= 0 | setup +0.549 ns, hold +0.079 ns | `make flat-timing`, 096a086 |
+| port skew at the port registers | 0.5 ns (func), 1.2 ns (shift) | worst 0.260 ns from the mean | `make port-skew`, 096a086 |
+| core_clk, placed, slow corner with 5% OCV | WNS >= -0.48 ns | partition +0.558 ns, top +0.277 ns | CI placement, ed3f411 (the same as `line-route-4` and `top-route-3`) |
+| DRC, LVS (partition) | 0, clean | 0, clean | `line-signoff-3`, 096a086 |
+| DRC, LVS (top) | 0, clean | LVS clean; DRC 0 in every deck that ended, one extra-rule deck unfinished | `top-signoff-1`, 6161fea |
+| static IR drop, both levels added | <= 36 mV a rail | 0.887 mV on VDD and on VSS (partition 0.391 and 0.366, top 0.496 and 0.521) | `make ir-sum`, layout of 096a086 at ed3f411 |
+| DC current density | <= the technology LEF's | worst 0.089 of its limit (a Metal1 rail of the partition) | `make current-density`, layout of 096a086 at ed3f411 |
+| power, bench activity | | partition 20.97 mW; top 107.7 mW with the four partitions | whole sign-off runs |
+| rate into the destuffer, backlogged | 12 bytes a cycle | 12.00 at STAGE_DEPTH 1, 2 and 3 | bench workload and `scripts/rate_check.sh` |
 | request to destuffer input | <= 6 cycles | 5 cycles, held by an RTL assertion | bench, every run |
-| bench run time | < 40 s | 33.8 s for six runs | sign-off bench check, ea7cfd2 |
-| coverage, lines and branches | >= 90% | 98.9% and 98.2% | sign-off coverage check, ea7cfd2 |
-| mutants, all and control | >= 85% and 70% | 76.7% and 65% | CI, ea7cfd2 (open) |
-| equivalence, synthesized and placed netlists | proved | equivalent, both levels and the placed partition | CI, ea7cfd2 |
-| partition size | about 17,000 cells | 22,337 (STAGE_DEPTH 1) | synthesis, ea7cfd2 (open) |
-| top size | about 16,000 cells | 24,909 | synthesis, ea7cfd2 (open) |
-| partition utilization and aspect | 52%, 1.5:1 | 52.4% routed, 1.501 (1228.80 x 1844.64 um) | sign-off timing and layout checks of `route-final`, 152ccd1 |
-| top aspect, channels, keep-out | about 2:1, <= 20 um, 250 x 250 um | 0.521 (4975.20 x 2593.08 um), 20.00 um, 250 x 250 um | CI floorplan check, ea7cfd2 |
-| scan chains | 2 a partition, 2 in the top | 2 and 2, every scan flop on a chain | CI floorplan check, ea7cfd2 |
-| DRC, LVS, router faults (partition) | 0 | 0, 0, 0 | whole sign-off, `runs/records/line-signoff-2.rst` |
-| static IR drop | 36 mV over both levels | not judged | open |
-| sky130 cells in IHP netlists | none | none | `make synth-kits`, ea7cfd2 |
-| sky130 reference packets | byte for byte | not compared | open |
+| bench run time | < 40 s | 33.0 s of simulation for seven runs (top); 26.6 s (partition) | sign-off bench check, ed3f411 |
+| coverage, lines and branches | >= 90% | 99.0% and 98.4% (top); 100% and 99.1% (partition) | sign-off coverage check, ed3f411 |
+| mutants, all and control (top) | >= 85% and 70% | 83.3% (25 of 30) and 70% (14 of 20) | sign-off mutants check, ed3f411 |
+| mutants, all (partition) | >= 85% | 86.7% (26 of 30); control 75% (15 of 20) | sign-off mutants check, ed3f411 |
+| scan shift through every chain | 10 chains | 10 pass, 28,122 scan flops, all on chains | `make scan-flush`, 096a086 |
+| no control output unknown after reset | none | none, RTL and routed netlists of both levels | `make reset-check`, 096a086 |
+| sky130 reference packets | byte for byte | 170 packets, 59,938 bytes, identical in RTL, IHP and sky130 netlists | `make sky130-compare`, 096a086 |
+| sky130 cells in IHP netlists | none | none, synthesized and routed | `make synth-kits layout-kits`, 096a086 |
+| equivalence, synthesized and routed netlists | proved | equivalent, both levels | sign-off equiv and rtl checks |
+| partition size | about 17,000 cells | 22,926 | synthesis, 096a086 (open) |
+| top size | about 16,000 cells | 24,928 | synthesis, 096a086 (open) |
+| partition utilization and aspect | 52%, 1.5:1 | 52.2%, 1.501 | `line-signoff-3`, 096a086 |
+| partition die and core | | die 1251.36 x 1878.66 um (2,350,880 um2), core 1251.36 x 1871.10 um (2,341,420 um2) | `line-signoff-3`, 096a086 |
+| top die | about 2:1 | 5065.44 x 2638.44 um (13,364,860 um2), aspect 0.521; rows above the partitions 5065.44 x 752.22 um | `top-route-3`, 096a086 |
+| channels, keep-out | <= 20 um, 250 x 250 um | 20.00 um, 250 x 250 um, empty and blocked on Metal1 to Metal5 | floorplan check of the routed top, 096a086 |
+| scan chains | 2 a partition, 2 in the top | 2 and 2, every scan flop on a chain | floorplan check and `make scan-flush` |
 
 ## Layout of the repository
 
@@ -95,7 +107,7 @@ given.
 | `flow/` | layout stages of both levels |
 | `tools/` | everything that names the flow's tools: make rules, the synthesis script, equivalence jobs, versions (`tools/README.rst`) |
 | `designs/`, `signoff/` | sign-off configuration of each level, locked limits, open items |
-| `scripts/` | the project's own checks (placement, floorplan, rate) and the layout picture |
+| `scripts/` | the project's own checks (placement, floorplan, rate, scan flush, reset, flat timing, port skew, IR sum, current density, sky130 comparison, drop-port buffers, kits) and the layout picture |
 | `doc/` | specification, interface, design review, models, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -107,10 +119,16 @@ SG13G2 and sky130A kits under `$PDK_ROOT`. `build/` is where every result goes.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` on a clean checkout (21 minutes at fcbc07e) |
+| `bash .ci/run` | the test command: `make ci` on a clean checkout (23 minutes at ed3f411) |
 | `make ci` | function checks of both levels with coverage and mutants, synthesis, placement of both levels (the partition routed for its views), placement and floorplan checks, equivalence of the placed partition, early sign-off of both levels |
-| `make bench` | the six testbench runs |
+| `make bench` | the seven testbench runs |
 | `make model` | the Murphi models (about ten minutes, outside CI) |
 | `make synth`, `make synth-depth` | netlists of both levels and the sky130 reference, and the STAGE_DEPTH study |
 | `make place`, `make route` | the layout of both levels to placement, or to GDS and the partition's views |
 | `signoff run signoff/vcatrx_line.toml` | the whole sign-off of the partition, then `signoff/vcatrx.toml` for the top |
+| `make signoff` | everything from a clean checkout: synthesis, layout of both levels to GDS, the rate check, both whole sign-off runs and the own checks below, each run to the end |
+| `make scan-flush`, `make reset-check` | scan shift through the ten chains, and the four-state reset check, on the routed netlists |
+| `make flat-timing`, `make port-skew` | timing of the top with the routed partitions flat under it, and clock arrival at the port registers |
+| `make ir-sum`, `make current-density` | the static IR drop of both levels added per rail, and DC current density of both grids |
+| `make sky130-compare` | the workload on the RTL, the IHP and the sky130 netlists, packets compared byte for byte |
+| `make drop-buffers`, `make layout-kits`, `make floorplan-check-routed` | the drop ports' buffers, the kit of the routed netlists, and the floorplan and scan targets of the routed levels |
