@@ -119,7 +119,7 @@ SG13G2 and sky130A kits under `$PDK_ROOT`. `build/` is where every result goes.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` on a clean checkout (23 minutes at ed3f411) |
+| `bash .ci/run` | the test command: `make ci` on a clean checkout (23 minutes at ed3f411, 28 at dbd536a beside a sign-off run) |
 | `make ci` | function checks of both levels with coverage and mutants, synthesis, placement of both levels (the partition routed for its views), placement and floorplan checks, equivalence of the placed partition, early sign-off of both levels |
 | `make bench` | the seven testbench runs |
 | `make model` | the Murphi models (about ten minutes, outside CI) |
