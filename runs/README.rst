@@ -260,11 +260,11 @@ failing test, named in its record.
    * - top-signoff-1
      - 6161fea (layout of 096a086)
      - top
-     - whole sign-off, DRC unfinished
+     - whole sign-off
      - +0.903
      - 0
      - +0.086
      - small
-     - 0 router, LVS clean, DRC 0 in the decks that ended
+     - 0 router, 0 deck, LVS clean
      - die 13,364,860 um2, 107.7 mW
      - ``top-signoff-1``

@@ -3,7 +3,7 @@ Whole sign-off of the top
 
 The routed top of ``top-route-3`` (layout of commit 096a086) went through the whole sign-off
 with ``--record`` at commit 6161fea, with the partitions by their LEF, GDS and timing views from
-``line-signoff-3``. The run reached LVS after 32 minutes. DRC then ran its decks side by side, and its extra rules run on one core each.
+``line-signoff-3``. The run took 3 hours 3 minutes, two thirds of it in DRC.
 
 .. code-block:: text
 
@@ -21,6 +21,7 @@ with ``--record`` at commit 6161fea, with the partitions by their LEF, GDS and t
    PASS  ir           2 of 2 items passed, 1156 s
    OPEN  mutants      1 of 2 items passed, 1878 s
    PASS  lvs          10 of 10 items passed, 1920 s
+   PASS  drc          3 of 3 items passed, 10976 s
 
 Three of the failures were in the configuration. The lockup latch of the top's first chain was
 not listed under ``[[allow]]``, as the partition's are. The top's reset scheme expects
@@ -53,8 +54,19 @@ open at 25 of 30 over all modules (85% needed), 14 of 20 in control logic.
    * - power, bench activity, partitions included
      - 107.7 mW (``make ir-sum``)
    * - DRC, LVS
-     - 0 in every deck that ended, clean
+     - 0, clean
 
-DRC had not ended when this record was written. The main deck (back end and front end), the well
-deck and five of the six extra-rule decks ended with no error. The sixth extra-rule deck had run
-on one core for over two hours, so the top's DRC is not judged by this run.
+DRC took 10,976 s, three hours, because one of the six extra-rule decks ran on one core for most
+of it. It passed with no error in any deck:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 10976 s
+         note: black boxes, not checked inside: vcatrx_line (passed in .../signoff/vcatrx_line-full/report.json)
+   FAIL  levels       0 of 1 items passed, 0 s
+         fail vcatrx_line: no run of its own has judged this GDS; see 'signoff help levels'
+   figures: synth_cells=24924 die_area_um2=1.3365e+07 core_area_um2=3.8103e+06 cell_area_um2=6.7068e+05 power_mw=23.839 setup_slack_ns=0.90295 hold_slack_ns=0.086094
+
+The levels item needs a PASS from the partition's own whole run on the same GDS, and that run had
+failed on its mutants and on a stale pending row. The top's power of 23.8 mW counts its own cells
+alone, since it takes each partition's power from that run.

@@ -50,9 +50,9 @@ Open, each in `signoff/pending` with its figure:
   rows, with `make drop-buffers` as the stand-in check.
 - The top's whole sign-off (`top-signoff-1`): every item passes except the two `tool:` rows and
   the mutants, once the lockup latch and the resets that pass on to the partitions were listed
-  (a rerun of those two items passed). Its LVS passes. Its DRC had not ended when these figures
-  were taken: the main, front-end, well and five of the six extra-rule decks reported no error,
-  and the sixth extra-rule deck was still running on one core after two hours.
+  (a rerun of those two items passed). DRC (3 hours, one extra-rule deck on one core) and LVS
+  pass. Its levels item failed because the partition's own whole run had not said PASS (it
+  failed then on the mutants and a stale pending row, both since mended).
 - The partition (22,926 cells) and the top (24,928 cells) are well above the requirements'
   17,000 and 16,000. The locked limits plan 34,000 and 32,000, twice the requirements' figures,
   so the sign-off size check passes; this misstatement stands as the project row `planned_size`.
@@ -73,7 +73,7 @@ Figures come from the run named beside them (records in `runs/records/`).
 | port skew at the port registers | 0.5 ns (func), 1.2 ns (shift) | worst 0.260 ns from the mean | `make port-skew`, 096a086 |
 | core_clk, placed, slow corner with 5% OCV | WNS >= -0.48 ns | partition +0.558 ns, top +0.277 ns | CI placement, ed3f411 (the same as `line-route-4` and `top-route-3`) |
 | DRC, LVS (partition) | 0, clean | 0, clean | `line-signoff-3`, 096a086 |
-| DRC, LVS (top) | 0, clean | LVS clean; DRC 0 in every deck that ended, one extra-rule deck unfinished | `top-signoff-1`, 6161fea |
+| DRC, LVS (top) | 0, clean | 0, clean | `top-signoff-1`, 6161fea |
 | static IR drop, both levels added | <= 36 mV a rail | 0.887 mV on VDD and on VSS (partition 0.391 and 0.366, top 0.496 and 0.521) | `make ir-sum`, layout of 096a086 at ed3f411 |
 | DC current density | <= the technology LEF's | worst 0.089 of its limit (a Metal1 rail of the partition) | `make current-density`, layout of 096a086 at ed3f411 |
 | power, bench activity | | partition 20.97 mW; top 107.7 mW with the four partitions | whole sign-off runs |
