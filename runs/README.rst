@@ -268,3 +268,14 @@ failing test, named in its record.
      - 0 router, 0 deck, LVS clean
      - die 13,364,860 um2, 107.7 mW
      - ``top-signoff-1``
+   * - line-signoff-4
+     - ed3f411 (layout of 096a086)
+     - partition
+     - whole sign-off, SIGNOFF PASS
+     - +0.536
+     - 0
+     - +0.031
+     - all with free tracks
+     - 0 router, 0 deck, LVS clean
+     - die 2,350,880 um2, 20.97 mW
+     - ``line-signoff-4``

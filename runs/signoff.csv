@@ -8,7 +8,7 @@ vcatrx,exceptions,12
 vcatrx,hold_slack_ns,0.086094
 vcatrx,max_delays_ns,9.6
 vcatrx,period_ns,9.645
-vcatrx,power_mw,23.839
+vcatrx,power_mw,107.702
 vcatrx,setup_slack_ns,0.902947
 vcatrx,synth_cells,24924
 vcatrx,timed_endpoints,30564

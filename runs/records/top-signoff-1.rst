@@ -70,3 +70,19 @@ of it. It passed with no error in any deck:
 The levels item needs a PASS from the partition's own whole run on the same GDS, and that run had
 failed on its mutants and on a stale pending row. The top's power of 23.8 mW counts its own cells
 alone, since it takes each partition's power from that run.
+
+Once the partition's own run had said PASS (``line-signoff-4``), the top's structure, crossings,
+parasitics, electrical, levels and power items were run again at commit 888c697:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 29 s
+   PASS  crossings    8 of 8 items passed, 55 s
+   OPEN  electrical   18 of 19 items passed, 142 s
+   OPEN  parasitics   0 of 3 items passed, 144 s
+   PASS  power        5 of 5 items passed
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: power_mw=107.7
+
+The top is not signed off: the mutants check stays open at 25 of 30, and the two ``tool:`` rows
+stay open.

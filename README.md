@@ -21,7 +21,9 @@ partitions on its south edge and the process-monitor keep-out north of `u_line2`
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 096a086 (STAGE_DEPTH 2): from there
+The partition `vcatrx_line` is signed off: its whole sign-off run gave SIGNOFF PASS (run
+`line-signoff-4`, commit ed3f411, layout of 096a086). The top `vcatrx`, and so the design, is
+**not signed off**. The RTL is frozen at commit 096a086 (STAGE_DEPTH 2): from there
 on an RTL change needs a reason from a report, a review or a failing test.
 
 Both levels are synthesized, placed, routed and streamed to GDS by `make route`, and both went
@@ -48,11 +50,10 @@ Open, each in `signoff/pending` with its figure:
   (the partition's own input buffer is the port's buffer), and the parasitics item finds no wire
   on the drop nets (each port shape coincides with its partition's pin). Both stand as `tool:`
   rows, with `make drop-buffers` as the stand-in check.
-- The top's whole sign-off (`top-signoff-1`): every item passes except the two `tool:` rows and
-  the mutants, once the lockup latch and the resets that pass on to the partitions were listed
-  (a rerun of those two items passed). DRC (3 hours, one extra-rule deck on one core) and LVS
-  pass. Its levels item failed because the partition's own whole run had not said PASS (it
-  failed then on the mutants and a stale pending row, both since mended).
+- The top's whole sign-off (`top-signoff-1`, 6161fea): every item passes except the mutants and
+  the two `tool:` rows, DRC (3 hours, one extra-rule deck on one core) and LVS included. Its
+  structure, crossings and levels items passed in a rerun at 888c697, once the lockup latch and
+  the resets that pass on to the partitions were listed and the partition had its own PASS.
 - The partition (22,926 cells) and the top (24,928 cells) are well above the requirements'
   17,000 and 16,000. The locked limits plan 34,000 and 32,000, twice the requirements' figures,
   so the sign-off size check passes; this misstatement stands as the project row `planned_size`.
@@ -72,11 +73,11 @@ Figures come from the run named beside them (records in `runs/records/`).
 | flat timing, both levels, slow and fast, func and shift | >= 0 | setup +0.549 ns, hold +0.079 ns | `make flat-timing`, 096a086 |
 | port skew at the port registers | 0.5 ns (func), 1.2 ns (shift) | worst 0.260 ns from the mean | `make port-skew`, 096a086 |
 | core_clk, placed, slow corner with 5% OCV | WNS >= -0.48 ns | partition +0.558 ns, top +0.277 ns | CI placement, ed3f411 (the same as `line-route-4` and `top-route-3`) |
-| DRC, LVS (partition) | 0, clean | 0, clean | `line-signoff-3`, 096a086 |
+| DRC, LVS (partition) | 0, clean | 0, clean | `line-signoff-3` and `line-signoff-4` (SIGNOFF PASS) |
 | DRC, LVS (top) | 0, clean | 0, clean | `top-signoff-1`, 6161fea |
 | static IR drop, both levels added | <= 36 mV a rail | 0.887 mV on VDD and on VSS (partition 0.391 and 0.366, top 0.496 and 0.521) | `make ir-sum`, layout of 096a086 at ed3f411 |
 | DC current density | <= the technology LEF's | worst 0.089 of its limit (a Metal1 rail of the partition) | `make current-density`, layout of 096a086 at ed3f411 |
-| power, bench activity | | partition 20.97 mW; top 107.7 mW with the four partitions | whole sign-off runs |
+| power, bench activity | | partition 20.97 mW; top 107.7 mW with the four partitions | `line-signoff-4`; top power rerun at 888c697 |
 | rate into the destuffer, backlogged | 12 bytes a cycle | 12.00 at STAGE_DEPTH 1, 2 and 3 | bench workload and `scripts/rate_check.sh` |
 | request to destuffer input | <= 6 cycles | 5 cycles, held by an RTL assertion | bench, every run |
 | bench run time | < 40 s | 33.0 s of simulation for seven runs (top); 26.6 s (partition) | sign-off bench check, ed3f411 |
