@@ -59,6 +59,12 @@ Open, each in `signoff/pending` with its figure:
   so the sign-off size check passes; this misstatement stands as the project row `planned_size`.
 - The static IR drop is judged with the supply ideal at every supply pin of a level (the
   partition's TopMetal1 pins, the top's TopMetal2 pins), as no package or chip grid is known.
+- `make signoff` holds the whole chain from a clean checkout, but it was not run end to end as
+  one command: each of its steps was run on the layout of 096a086, from the runs named below.
+- Known weaknesses: the layout stages hash absolute paths, so a checkout at another path redoes
+  the layout; the IR checks refuse layouts given by paths outside the checkout; global routing
+  estimated the top's line_clk tree at 1.56 ns where extraction gives 0.676 ns; the check
+  scripts repeat a small result procedure.
 
 ## Targets and results
 
