@@ -821,6 +821,7 @@ package vcatrx_test_pkg;
     int hunting[$];
     int wrong[$];
     int broken;
+    localparam int READBACK_MEMBER = 37;
     longint release_cycle;
 
     function void plan_line_reset();
@@ -850,7 +851,7 @@ package vcatrx_test_pkg;
       for (int n = 0; n < 4 && wrong.size() == 1; n++) begin
         bit free = 1;
         for (int m = 16 * n + 8; m < 16 * n + 12; m++)
-          if (m inside {hunting, wrong, broken, 37} || m == fast_member || m == slow_member) free = 0;
+          if (m inside {hunting, wrong, broken, READBACK_MEMBER} || m == fast_member || m == slow_member) free = 0;
         if (free) for (int m = 16 * n + 8; m < 16 * n + 12; m++) wrong.push_back(m);
       end
       if (wrong.size() != 5) fail("no partition is free for four wrong presets");
@@ -917,8 +918,8 @@ package vcatrx_test_pkg;
       while (stimulus.cycle < release_cycle) @(posedge bus.line_clk);
       release_line_reset();
       @(posedge bus.reg_clk);
-      reg_write(member_address(37, PRESET), 32'h0005_A123);
-      reg_expect(member_address(37, PRESET), 32'hFFFF_FFFF, 32'h0005_A123, "PRESET written after the line reset");
+      reg_write(member_address(READBACK_MEMBER, PRESET), 32'h0005_A123);
+      reg_expect(member_address(READBACK_MEMBER, PRESET), 32'hFFFF_FFFF, 32'h0005_A123, "PRESET written after the line reset");
       wait_alarm(ALARM_LOM | ALARM_STOP, 20.0, "the line reset");
       for (int n = 0; n < 4; n++) reg_expect(line_alarm_address(n), 32'hFFFF, 32'hFFFF, "LINE_ALARM after the line reset");
       clear_member_alarms();
