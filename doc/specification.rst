@@ -236,9 +236,9 @@ Size and STAGE_DEPTH
 ~~~~~~~~~~~~~~~~~~~~
 
 ``STAGE_DEPTH`` is the package constant ``VCATRX_STAGE_DEPTH`` (1 to 3). It
-was to be chosen as the value whose partition lies nearest the planned 17,000
-cells, and every value must carry 12 bytes per core cycle. Synthesis of the
-present RTL at each depth gives:
+was to be chosen as the value whose partition lies nearest the requirements'
+estimate of about 17,000 cells, and every value must carry 12 bytes per core
+cycle. Synthesis of the present RTL at each depth gives:
 
 .. list-table::
    :header-rows: 1
@@ -260,24 +260,188 @@ present RTL at each depth gives:
      - 6,125
      - 12.00
 
-Depth 1 is nearest the plan and was the first choice. Routed, it missed setup
-at the slow corner by 0.131 ns on the refill address into the SRAMs, and by
-0.220 ns on the byte select into the return register once hold repair was kept
-off the refill address. Depth 2 met setup with 0.698 ns in hand on the same
-floorplan, for 589 more cells, so the design uses ``STAGE_DEPTH`` 2. Every
-depth carries the full rate, which the rate check confirms by running the
-workload run at each depth.
+Depth 1 is nearest the estimate and was the first choice. Routed, it missed
+setup at the slow corner by 0.131 ns on the refill address into the SRAMs, and
+by 0.220 ns on the byte select into the return register once hold repair was
+kept off the refill address. Depth 2 met setup with 0.698 ns in hand on the
+same floorplan, for 589 more cells, so the design uses ``STAGE_DEPTH`` 2.
+Every depth carries the full rate, which the rate check confirms by running
+the workload run at each depth.
 
-No depth reaches the planned size. The partition has about 22,000 cells
-against the plan's 17,000, and the top about 25,000 (24,928 cells, 5,674
-registers) against 16,000. Most of the partition's 5,100 registers are fixed
-by the function: per member the write position, start word, assembly word,
-multiframe fields, counters and staging, and per macro the write queue of 4
-words. The library's flops have no enable, so each bank of them has a clock
-gate instead of a multiplexer per bit. In the top the CRC networks for 12
-bytes per cycle dominate, with the wide records between the packer and the
-output (two 16-byte beats, the word and three frame descriptors in each of
-four entries) and the destuffer's input queue of 8 words.
+The requirements give the size of each level only as an estimate, about
+17,000 cells for each partition and about 16,000 cells of the top's own logic.
+Flat synthesis of the frozen RTL (commit 096a086, ``make synth``) gives counts
+well above these figures. The planned sizes are therefore corrected to the
+measured counts, rounded up to the next thousand. No margin is added to them,
+and no function was removed to approach the estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate (cells)
+     - Cells
+     - Registers
+     - Planned size (cells)
+   * - ``vcatrx_line``
+     - 17,000
+     - 22,926
+     - 5,612
+     - 23,000
+   * - ``vcatrx`` (own logic)
+     - 16,000
+     - 24,928
+     - 5,674
+     - 25,000
+
+At the top the four partitions are black boxes and count as one cell each.
+
+The share of each unit comes from a second synthesis in which every unit is
+kept as a module of its own (``make synth-units``, which writes one table per
+level to ``build/synth/units/``). Clock gates, synchronizers and SRAM wrappers
+are counted in the unit that holds them. Logic is not optimised across the
+unit borders in this run, so the totals lie above the flat counts, by 296
+cells (1.3%) in the partition and by 84 cells (0.3%) at the top. The
+difference is mostly buffers and inverters at the borders. The registers agree
+exactly.
+
+.. list-table:: Partition, units kept
+   :header-rows: 1
+   :widths: 22 9 10 55
+
+   * - Unit
+     - Cells
+     - Registers
+     - Main content
+   * - ``vcatrx_line`` (own)
+     - 111
+     - 4
+     - reset synchronizers, port buffers
+   * - ``line_capture``
+     - 406
+     - 377
+     - input register and the 8 FIFO entries of 41 bits
+   * - ``line_fifo``
+     - 373
+     - 63
+     - Gray pointers and their synchronizers, entry select
+   * - ``poh_tracker``
+     - 795
+     - 270
+     - VC-4 byte count of every member, kept as column and row
+   * - ``mfi_tracker``
+     - 4,246
+     - 879
+     - 49 bits of state per member (MFI, SQ, lock, mismatch and silence
+       counts), read and written by four lane units through 16-to-4 selects
+   * - ``write_assembler``
+     - 4,977
+     - 1,852
+     - position, start word and assembly word per member (1,120 registers),
+       write queues of 4 words of 42 bits per macro (672), position
+       increment modulo 9,584,640 and start word product per lane
+   * - ``buffer_bank``
+     - 163
+     - 0
+     - the four SRAM macros, which take 56% of the partition's cell area, and
+       their port arbiters
+   * - ``read_stage``
+     - 1,967
+     - 1,185
+     - two staging words of 32 bits per member (1,024), refill and load
+       control
+   * - ``byte_select``
+     - 3,741
+     - 254
+     - 12 output lanes, each selecting one byte from the head words of all
+       16 members by SQ offset and byte index
+   * - ``line_status``
+     - 4,842
+     - 328
+     - relative commit, start and lead values modulo the position modulus in
+       four units, minimum and maximum over the members, SQ map and duplicate
+       check
+   * - ``line_regs``
+     - 1,601
+     - 400
+     - preset value of 20 bits per member (320), read-back select of the
+       member state, LOM sticky bits
+   * - Total
+     - 23,222
+     - 5,612
+     -
+
+.. list-table:: Top, units kept
+   :header-rows: 1
+   :widths: 22 9 10 55
+
+   * - Unit
+     - Cells
+     - Registers
+     - Main content
+   * - ``vcatrx`` (own)
+     - 61
+     - 6
+     - reset and interrupt synchronizers, port buffers, the four partitions
+   * - ``reg_port``
+     - 306
+     - 130
+     - input and read data registers on reg_clk, handshake synchronizers
+   * - ``reg_hub``
+     - 1,731
+     - 370
+     - six 32-bit counters with their adders, read select over the top and the
+       four partitions
+   * - ``scheduler``
+     - 1,564
+     - 460
+     - registered status of the four partitions (SQ maps of 64 bits), map
+       check, start word, column and credit
+   * - ``byte_crossbar``
+     - 888
+     - 521
+     - input register of 48 bytes and 36 mask bits, output word of 12 bytes
+   * - ``hdlc_destuffer``
+     - 4,199
+     - 1,315
+     - input queue of 8 words of 12 bytes (768), escape prefix, compaction and
+       segment decode over 12 lanes in three stages
+   * - ``fcs32_terms`` in ``hdlc_destuffer``
+     - 2,207
+     - 0
+     - CRC share of each of the 12 lanes and the terms of the continued and the
+       new frame
+   * - ``frame_packer``
+     - 4,505
+     - 724
+     - 32-byte ring, rotation of 32 bytes in five stages, two 16-byte beats per
+       record, frame lengths against ``MAX_FRAME``
+   * - ``fcs32_check``
+     - 3,396
+     - 100
+     - CRC state advanced by a 32 x 32 matrix that the word's byte count
+       selects, residue comparisons
+   * - ``fcs32_terms`` in ``fcs32_check``
+     - 1,321
+     - 0
+     - CRC terms of frames that lie wholly inside a word
+   * - ``axis_output``
+     - 4,834
+     - 2,048
+     - record queue of 4 entries of 397 bits (1,588), beat register, skid
+       buffer and output register
+   * - Total
+     - 25,012
+     - 5,674
+     -
+
+The partition is large because most of its state is kept for each of its 16
+members, and each lane unit reaches any of the four members of its slice
+through wide selects. The library's flops have no enable, so each bank of
+member registers has a clock gate in place of a multiplexer per bit. At the
+top the CRC networks for 12 bytes per cycle take 6,924 cells (28%), and the
+records between the packer and the output hold two 16-byte beats, the word and
+three frame descriptors in each of four entries.
 
 Top
 ---

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 32000
+cells = 25000
 
 [limits]
 ir_drop_pct = 1.0
@@ -78,3 +78,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_destuffer_bytes_per_cycle"
 min = 12.0
+
+# outline: the partition row on the south edge, about twice as wide as tall
+[[goal]]
+figure = "die_area_um2"
+min = 12800000
+max = 13500000

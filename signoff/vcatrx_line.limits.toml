@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 34000
+cells = 23000
 
 [limits]
 ir_drop_pct = 2.0
@@ -29,3 +29,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# outline at 52% utilization and 1.5:1, from the frozen RTL's layout
+[[goal]]
+figure = "die_area_um2"
+min = 2300000
+max = 2400000
