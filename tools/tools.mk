@@ -13,7 +13,7 @@ LINE_SDC := constraints/vcatrx_line_func.sdc constraints/environment.sdc
 TOP_SDC := constraints/vcatrx_func.sdc constraints/environment.sdc
 STAGE_DEPTHS := 1 2 3
 
-.PHONY: synth synth-depth synth-sky130 synth-counts synth-kits eq eq-line eq-top
+.PHONY: synth synth-depth synth-sky130 synth-counts synth-kits synth-units eq eq-line eq-top
 
 synth: $(SYNTH)/vcatrx_line/vcatrx_line.v $(SYNTH)/vcatrx/vcatrx.v synth-counts synth-kits
 
@@ -30,8 +30,8 @@ endef
 define synth_rule
 $(1)/inputs.sum: synth-force tools/synth.tcl $(4)
 	@mkdir -p $(1)
-	@{ sha256sum tools/synth.tcl $(4) | sed 's| .*||'; echo "$(2) $(3) $(5)"; } | sha256sum > $$@.new
-	@cmp -s $$@.new $$@ && rm -f $$@.new || mv -f $$@.new $$@
+	@{ sha256sum tools/synth.tcl $(4) | sed 's| .*||'; echo "$(2) $(3) $(5)"; } | sha256sum > $$@.new.$$$$$$$$; \
+	  cmp -s $$@.new.$$$$$$$$ $$@ && rm -f $$@.new.$$$$$$$$ || mv -f $$@.new.$$$$$$$$ $$@
 
 $(1)/$(2).v: $(1)/inputs.sum
 	@rm -f $$@ $(1)/counts.txt
@@ -57,6 +57,18 @@ synth-sky130: $(SYNTH)/sky130/vcatrx_line/vcatrx_line.v $(SYNTH)/sky130/vcatrx/v
 
 synth-counts: $(SYNTH)/vcatrx_line/vcatrx_line.v $(SYNTH)/vcatrx/vcatrx.v
 	@for level in vcatrx_line vcatrx; do printf '%s: ' $$level; paste -sd' ' $(SYNTH)/$$level/counts.txt; done
+
+# cells and registers of each unit, with the units kept as modules
+UNITS := $(SYNTH)/units
+
+$(UNITS)/%.txt: tools/synth_units.tcl scripts/unit_size.py $(TOP_RTL) $(TOP_SDC) $(LINE_SDC)
+	@mkdir -p $(UNITS)/$*
+	$(GATESYN) tools/synth_units.tcl $* $(UNITS)/$* > $(UNITS)/$*/synth.log 2>&1 || { tail -20 $(UNITS)/$*/synth.log; exit 1; }
+	python3 scripts/unit_size.py --top $* --results $(UNITS)/$*/results.txt $(UNITS)/$*/cells.txt $(UNITS)/$*/$*.v > $@.new
+	@mv -f $@.new $@
+
+synth-units: $(UNITS)/vcatrx_line.txt $(UNITS)/vcatrx.txt
+	@for level in vcatrx_line vcatrx; do echo "$$level"; cat $(UNITS)/$$level.txt; echo; done
 
 # Every netlist must exist, hold cells of its own kit and none of the other.
 synth-kits: $(SYNTH)/vcatrx_line/vcatrx_line.v $(SYNTH)/vcatrx/vcatrx.v synth-sky130
