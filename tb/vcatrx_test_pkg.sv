@@ -463,17 +463,15 @@ package vcatrx_test_pkg;
         fail($sformatf("POSITION of member %0d reads %0d, the drop bus is at %0d", m, data[23:0], expected));
     endtask
 
-    // measured over a backlogged window: group bytes taken from the stream per core cycle, as the
-    // slope of a least-squares line through the frame ends, which evens out the output queue's jitter
+    // group bytes per core cycle in a backlogged window, counted between two frame ends whose closing
+    // flags share a lane of the 12-byte word, which leave the same number of cycles after their words
+    // are taken. The slowest such pair counts, because a beat held at the output delays a frame end.
     task measure_rate(int window);
-      longint cycle_sum = 0;
-      longint index_sum = 0;
-      real cycle_mean;
-      real index_mean;
-      real covariance = 0;
-      real variance = 0;
+      int first = -1;
+      int last = -1;
+      longint bytes = 0;
+      longint cycles = 1;
       real figure;
-      int points;
       bus.end_cycles.delete();
       bus.end_indices.delete();
       bus.measuring = 1;
@@ -481,26 +479,30 @@ package vcatrx_test_pkg;
       repeat (window) @(posedge bus.core_clk);
       bus.measuring = 0;
       $display("backlog %0d group bytes at the end of the window", stimulus.group_bytes_sent() - board.last_end_index);
-      points = bus.end_cycles.size();
-      if (points < 20) begin
-        fail($sformatf("only %0d frame ends in the measurement window", points));
+
+      // pairs in the same lane, at least half the window apart
+      foreach (bus.end_cycles[i]) begin
+        for (int j = i + 1; j < bus.end_cycles.size(); j++) begin
+          longint span_bytes = bus.end_indices[j] - bus.end_indices[i];
+          longint span_cycles = bus.end_cycles[j] - bus.end_cycles[i];
+          if (span_bytes % 12 == 0 && span_cycles >= window / 2 && (first < 0 || span_bytes * cycles < bytes * span_cycles)) begin
+            first = i;
+            last = j;
+            bytes = span_bytes;
+            cycles = span_cycles;
+          end
+        end
+      end
+      if (first < 0) begin
+        fail($sformatf("no two frame ends in the same lane %0d cycles or more apart in the measurement window", window / 2));
         return;
       end
-      foreach (bus.end_cycles[i]) begin
-        cycle_sum += bus.end_cycles[i];
-        index_sum += bus.end_indices[i];
-      end
-      cycle_mean = real'(cycle_sum) / points;
-      index_mean = real'(index_sum) / points;
-      foreach (bus.end_cycles[i]) begin
-        covariance += (bus.end_cycles[i] - cycle_mean) * (bus.end_indices[i] - index_mean);
-        variance += (bus.end_cycles[i] - cycle_mean) * (bus.end_cycles[i] - cycle_mean);
-      end
-      figure = covariance / variance;
-      $display("destuffer rate %0.4f bytes per cycle from %0d frame ends over %0d cycles", figure, points,
-               bus.end_cycles[points - 1] - bus.end_cycles[0]);
-      $display("FIGURE destuffer_bytes_per_cycle %0.2f", figure);
-      if ($rtoi(figure * 100.0 + 0.5) < 1200) fail($sformatf("destuffer took %0.2f bytes per cycle, below 12", figure));
+
+      figure = real'(bytes) / real'(cycles);
+      $display("destuffer took %0d group bytes in %0d cycles between the frame ends at cycles %0d and %0d, %0.6f bytes per cycle",
+               bytes, cycles, bus.end_cycles[first], bus.end_cycles[last], figure);
+      $display("FIGURE destuffer_bytes_per_cycle %0.6f", figure);
+      if (bytes < 12 * cycles) fail($sformatf("destuffer took %0.6f bytes per cycle, below 12", figure));
     endtask
 
     // vc-4 number of the member's first j1 after the first drop_c1 from the given line cycle on
