@@ -1,13 +1,5 @@
 set level $::env(CHECK_LEVEL)
-set failures 0
-
-proc result {name ok value} {
-  global failures
-  puts [format "%-4s %-28s %s" [expr {$ok ? "pass" : "FAIL"}] $name $value]
-  if {!$ok} {
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] check_result.tcl]
 
 # the input pins on a net, antenna diodes aside
 proc loads {net} {

@@ -1,15 +1,7 @@
 set level $::env(CHECK_LEVEL)
 set def_file $::env(CHECK_DEF)
 set project [file normalize [file join [file dirname [info script]] ..]]
-set failures 0
-
-proc result {name ok value} {
-  global failures
-  puts [format "%-4s %-28s %s" [expr {$ok ? "pass" : "FAIL"}] $name $value]
-  if {!$ok} {
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] check_result.tcl]
 
 proc um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]

@@ -2,15 +2,7 @@ set def_file $::env(CHECK_DEF)
 set sdc_file $::env(CHECK_SDC)
 set top $::env(CHECK_TOP)
 set report_dir $::env(CHECK_REPORTS)
-set failures 0
-
-proc result {name ok value} {
-  global failures
-  puts [format "%-4s %-24s %s" [expr {$ok ? "pass" : "FAIL"}] $name $value]
-  if {!$ok} {
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] check_result.tcl]
 
 # views
 set platform_dir $::env(PLATFORM_DIR)

@@ -18,6 +18,18 @@ IR_TOP_INPUTS = $(IR_TOP_LAYOUT)/final.def $(IR_LINE_LEF) $(wildcard $(IR_LINE_L
 
 .PHONY: ir-runs ir-sum current-density ir-force
 
+# A run states the DEF it read only when its path lies in the checkout, so a layout given from
+# elsewhere is read through a link under the IR folder.
+ir_local = $(if $(filter $(CURDIR)/%,$(abspath $(1))),$(patsubst $(CURDIR)/%,%,$(abspath $(1))),$(IR_DIR)/layouts/$(2))
+IR_LINE_RUN := $(call ir_local,$(IR_LINE_LAYOUT),vcatrx_line)
+IR_TOP_RUN := $(call ir_local,$(IR_TOP_LAYOUT),vcatrx)
+
+# $(1) layout, $(2) path the run reads
+define ir_link
+	@if [ "$(2)" != "$(patsubst $(CURDIR)/%,%,$(abspath $(1)))" ]; then \
+	  mkdir -p $(dir $(2)) && ln -sfn $(abspath $(1)) $(2); fi
+endef
+
 ir-force:
 
 # A run is made again only when the content of one of its inputs changes. The layouts are hashed
@@ -27,8 +39,8 @@ define ir_inputs
 $(IR_DIR)/$(1).sum: ir-force
 	@mkdir -p $(IR_DIR)
 	@for file in $(2); do test -f $$$$file || { echo "FAIL ir: $$$$file is missing"; exit 1; }; done
-	@sha256sum $(2) | sha256sum > $$@.new
-	@cmp -s $$@.new $$@ && rm -f $$@.new || mv -f $$@.new $$@
+	@sha256sum $(2) | sha256sum > $$@.new.$$$$$$$$; \
+	  cmp -s $$@.new.$$$$$$$$ $$@ && rm -f $$@.new.$$$$$$$$ || mv -f $$@.new.$$$$$$$$ $$@
 endef
 
 $(eval $(call ir_inputs,vcatrx_line,$(IR_LINE_INPUTS)))
@@ -39,7 +51,8 @@ $(eval $(call ir_inputs,vcatrx,$(IR_TOP_INPUTS)))
 $(IR_DIR)/vcatrx_line/report.json: $(IR_DIR)/vcatrx_line.sum
 	@command -v $(SIGNOFF) > /dev/null || { echo "FAIL ir: $(SIGNOFF) is not installed"; exit 1; }
 	rm -f $@
-	$(SIGNOFF) run signoff/vcatrx_line.toml --only power,ir -D layout=$(IR_LINE_LAYOUT) --out $(IR_DIR)/vcatrx_line \
+	$(call ir_link,$(IR_LINE_LAYOUT),$(IR_LINE_RUN))
+	$(SIGNOFF) run signoff/vcatrx_line.toml --only power,ir -D layout=$(IR_LINE_RUN) --out $(IR_DIR)/vcatrx_line \
 	  || test -s $@ || { echo "FAIL ir: the run of the partition wrote no report"; exit 1; }
 
 # A run limited to power and ir states no GDS, so the top cannot find the partition's power in it
@@ -54,7 +67,9 @@ $(IR_DIR)/vcatrx.toml: $(IR_DIR)/vcatrx_line/report.json
 $(IR_DIR)/vcatrx/report.json: $(IR_DIR)/vcatrx.sum $(IR_DIR)/vcatrx.toml
 	@command -v $(SIGNOFF) > /dev/null || { echo "FAIL ir: $(SIGNOFF) is not installed"; exit 1; }
 	rm -f $@
-	$(SIGNOFF) run $(IR_DIR)/vcatrx.toml --only power,ir -D layout=$(IR_TOP_LAYOUT) -D line_views=$(IR_LINE_LAYOUT) \
+	$(call ir_link,$(IR_LINE_LAYOUT),$(IR_LINE_RUN))
+	$(call ir_link,$(IR_TOP_LAYOUT),$(IR_TOP_RUN))
+	$(SIGNOFF) run $(IR_DIR)/vcatrx.toml --only power,ir -D layout=$(IR_TOP_RUN) -D line_views=$(IR_LINE_RUN) \
 	  --out $(IR_DIR)/vcatrx || test -s $@ || { echo "FAIL ir: the run of the top wrote no report"; exit 1; }
 
 ir-runs: $(IR_DIR)/vcatrx_line/report.json $(IR_DIR)/vcatrx/report.json
@@ -67,3 +82,11 @@ current-density: ir-runs
 	python3 scripts/current_density.py --technology $(IR_TECH_LEF) --cells $(IR_CELL_LEF) \
 	  --macro $(IR_SRAM_LEF) --macro $(IR_LINE_LEF) \
 	  --level $(IR_DIR)/vcatrx_line $(IR_LINE_LAYOUT)/final.def --level $(IR_DIR)/vcatrx $(IR_TOP_LAYOUT)/final.def
+
+# the routed levels' resets: trees of buffers with no chain after a branch, and tie cells
+.PHONY: reset-tree
+reset-tree: $(BUILD)/pnr/vcatrx_line/final.def $(BUILD)/pnr/vcatrx/final.def
+	CHECK_DEF=$(BUILD)/pnr/vcatrx_line/final.def PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  openroad -exit -no_splash scripts/check_reset_tree.tcl
+	CHECK_DEF=$(BUILD)/pnr/vcatrx/final.def CHECK_LEFS=$(BUILD)/pnr/vcatrx_line/vcatrx_line.lef \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -exit -no_splash scripts/check_reset_tree.tcl
