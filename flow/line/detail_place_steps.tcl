@@ -9,6 +9,10 @@ foreach port [get_ports {scan_en scan_mode scan_in*}] {
     -buffer_name port_buffer_$name -net_name port_net_$name
 }
 
+# reset trees, ahead of fanout repair
+source [file join [file dirname [info script]] reset_tree.tcl]
+build_reset_trees $reset_leaf_cell $reset_branch_cell $reset_fanout
+
 # limits, then legal sites
 estimate_parasitics -placement
 repair_design {*}$port_repair_options

@@ -16,6 +16,11 @@ set placement_density 0.60
 set scan_band 50.0
 set port_buffer_cell sg13g2_buf_2
 
+# The kit's fanout limit of 8 also sets the reset trees' fanout.
+set reset_leaf_cell sg13g2_buf_4
+set reset_branch_cell sg13g2_buf_8
+set reset_fanout 8
+
 # clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so no leaf cluster is larger.
 set cts_cluster_size 8

@@ -15,6 +15,11 @@ set placement_density 0.80
 set scan_band 50.0
 set port_buffer_cell sg13g2_buf_2
 
+# The kit's fanout limit of 8 also sets the reset trees' fanout.
+set reset_leaf_cell sg13g2_buf_4
+set reset_branch_cell sg13g2_buf_8
+set reset_fanout 8
+
 # clock tree
 # The tree builder balances the top's registers against the clock latency inside the partitions,
 # which their timing views give at each clock pin.
