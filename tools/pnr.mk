@@ -21,13 +21,15 @@ TOP_DIR := $(PNR_DIR)/vcatrx
 LINE_VIEW := $(LINE_DIR)/vcatrx_line
 LINE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 LINE_VIEWS := $(LINE_VIEW).lef $(foreach corner,$(LINE_CORNERS),$(LINE_VIEW)_$(corner).lib)
+TOP_VIEW := $(TOP_DIR)/vcatrx
+TOP_VIEWS := $(TOP_VIEW).lef $(foreach corner,$(LINE_CORNERS),$(TOP_VIEW)_$(corner).lib)
 LINE_FLOW := flow/line/settings.tcl flow/line/libraries.tcl flow/line/modes.tcl flow/line/load.tcl flow/line/parasitics.tcl
 TOP_FLOW := flow/top/settings.tcl flow/top/libraries.tcl flow/line/modes.tcl flow/line/parasitics.tcl flow/top/load.tcl $(LINE_VIEWS)
 
 export PLATFORM_DIR
 export NUM_CORES := $(PNR_THREADS)
 
-.PHONY: place place-line place-top route route-line route-top line-views gds \
+.PHONY: place place-line place-top route route-line route-top line-views top-views gds handoff \
   floorplan-check floorplan-check-line floorplan-check-top \
   floorplan-check-routed floorplan-check-line-routed floorplan-check-top-routed drop-buffers layout-kits layout-pictures pnr-force
 
@@ -38,6 +40,7 @@ route: route-line route-top
 route-line: $(LINE_DIR)/final.gds $(LINE_VIEWS)
 route-top: $(TOP_DIR)/final.gds
 line-views: $(LINE_VIEWS)
+top-views: $(TOP_VIEWS)
 gds: $(LINE_DIR)/final.gds $(TOP_DIR)/final.gds
 
 # A stage runs again only when the content of one of its inputs or its environment changes: the
@@ -47,8 +50,8 @@ gds: $(LINE_DIR)/final.gds $(TOP_DIR)/final.gds
 define pnr_stage
 $(1)/$(2).sum: pnr-force $(3) $(4) $(5)
 	@mkdir -p $(1)
-	@{ sha256sum $(3) $(4) $(5); echo "$(6)" | sha256sum; } | sed 's| .*||' > $$@.new
-	@cmp -s $$@.new $$@ && rm -f $$@.new || mv -f $$@.new $$@
+	@{ sha256sum $(3) $(4) $(5); echo "$(subst $(CURDIR)/,,$(6))" | sha256sum; } | sed 's| .*||' > $$@.new.$$$$$$$$; \
+	  cmp -s $$@.new.$$$$$$$$ $$@ && rm -f $$@.new.$$$$$$$$ || mv -f $$@.new.$$$$$$$$ $$@
 
 $(1)/$(2).odb: $(1)/$(2).sum
 	$(6) STAGE_INPUT=$(abspath $(5)) STAGE_OUTPUT=$(abspath $(1)/$(2)) REPORTS_DIR=$(abspath $(1)) \
@@ -71,7 +74,7 @@ TOP_TIMED := $(TOP_FLOW) flow/line/reports.tcl $(PNR_TOP_SDC) $(PNR_TOP_SHIFT_SD
 $(eval $(call pnr_stage,$(LINE_DIR),1_floorplan,flow/line/floorplan.tcl,$(LINE_FLOW) flow/line/scan.tcl $(PNR_LINE_NETLIST),,$(LINE_ENV)))
 $(eval $(call pnr_stage,$(LINE_DIR),2_pdn,flow/line/pdn.tcl,$(LINE_FLOW) flow/line/supply_pins.tcl $(PNR_LINE_SDC) $(PNR_SDC_SOURCES),$(LINE_DIR)/1_floorplan.odb,$(LINE_ENV)))
 $(eval $(call pnr_stage,$(LINE_DIR),3_gplace,flow/line/global_place.tcl,$(LINE_FLOW) flow/line/scan.tcl $(PNR_LINE_SDC) $(PNR_SDC_SOURCES),$(LINE_DIR)/2_pdn.odb,$(LINE_ENV)))
-$(eval $(call pnr_stage,$(LINE_DIR),4_dplace,flow/line/detail_place.tcl,$(LINE_FLOW) flow/line/paths.tcl flow/line/detail_place_steps.tcl $(PNR_LINE_SDC) $(PNR_SDC_SOURCES),$(LINE_DIR)/3_gplace.odb,$(LINE_ENV)))
+$(eval $(call pnr_stage,$(LINE_DIR),4_dplace,flow/line/detail_place.tcl,$(LINE_FLOW) flow/line/paths.tcl flow/line/detail_place_steps.tcl flow/line/reset_tree.tcl $(PNR_LINE_SDC) $(PNR_SDC_SOURCES),$(LINE_DIR)/3_gplace.odb,$(LINE_ENV)))
 $(eval $(call pnr_stage,$(LINE_DIR),5_cts,flow/line/clock_tree.tcl,$(LINE_TIMED),$(LINE_DIR)/4_dplace.odb,$(LINE_ENV)))
 $(eval $(call pnr_stage,$(LINE_DIR),6_groute,flow/line/global_route.tcl,$(LINE_TIMED),$(LINE_DIR)/5_cts.odb,$(LINE_ENV)))
 $(eval $(call pnr_stage,$(LINE_DIR),7_route,flow/line/detail_route.tcl,$(LINE_TIMED),$(LINE_DIR)/6_groute.odb,$(LINE_ENV)))
@@ -80,35 +83,61 @@ $(eval $(call pnr_stage,$(LINE_DIR),final,flow/line/final.tcl,$(LINE_TIMED),$(LI
 # The final stage writes its DEF, netlist and parasitics beside the database, the parasitics also
 # for each corner.
 $(LINE_DIR)/final.def $(LINE_DIR)/final.v $(foreach corner,$(LINE_CORNERS),$(LINE_DIR)/final_$(corner).spef): $(LINE_DIR)/final.odb ;
-$(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb ;
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(foreach corner,$(LINE_CORNERS),$(TOP_DIR)/final_$(corner).spef): $(TOP_DIR)/final.odb ;
 
 # Views of the routed partition for the top: the abstract, and a timing view for each corner
 # from its extracted parasitics, each written in a session of its own.
 LINE_VIEW_INPUTS := $(LINE_FLOW) $(PNR_LINE_SDC) $(PNR_SDC_SOURCES) $(LINE_DIR)/final.odb
 
-# $(1) name, $(2) script, $(3) output, $(4) environment, $(5) parasitics
+# $(1) folder, $(2) name, $(3) script, $(4) output, $(5) environment, $(6) parasitics, $(7) inputs,
+# $(8) output stem
 define pnr_view
-$(LINE_DIR)/$(1).sum: pnr-force $(2) $(LINE_VIEW_INPUTS) $(5)
-	@sha256sum $(2) $(LINE_VIEW_INPUTS) $(5) | sed 's| .*||' > $$@.new
-	@cmp -s $$@.new $$@ && rm -f $$@.new || mv -f $$@.new $$@
+$(1)/$(2).sum: pnr-force $(3) $(7) $(6)
+	@sha256sum $(3) $(7) $(6) | sed 's| .*||' > $$@.new.$$$$$$$$; \
+	  cmp -s $$@.new.$$$$$$$$ $$@ && rm -f $$@.new.$$$$$$$$ || mv -f $$@.new.$$$$$$$$ $$@
 
-$(3): $(LINE_DIR)/$(1).sum
-	$(LINE_ENV) $(4) STAGE_INPUT=$(abspath $(LINE_DIR)/final.odb) STAGE_OUTPUT=$(abspath $(LINE_VIEW)) \
-	  PARASITICS=$(abspath $(5)) $(PNR) -log $(LINE_DIR)/$(1).log $(2)
+$(4): $(1)/$(2).sum
+	$(5) STAGE_INPUT=$(abspath $(1)/final.odb) STAGE_OUTPUT=$(abspath $(8)) \
+	  PARASITICS=$(abspath $(6)) $(PNR) -log $(1)/$(2).log $(3)
 endef
 
-$(eval $(call pnr_view,view_abstract,flow/line/abstract.tcl,$(LINE_VIEW).lef,,))
-$(foreach corner,$(LINE_CORNERS),$(eval $(call pnr_view,view_$(corner),flow/line/timing_view.tcl,$(LINE_VIEW)_$(corner).lib,CORNER=$(corner),$(LINE_DIR)/final_$(corner).spef)))
+$(eval $(call pnr_view,$(LINE_DIR),view_abstract,flow/line/abstract.tcl,$(LINE_VIEW).lef,$(LINE_ENV),,$(LINE_VIEW_INPUTS),$(LINE_VIEW)))
+$(foreach corner,$(LINE_CORNERS),$(eval $(call pnr_view,$(LINE_DIR),view_$(corner),flow/line/timing_view.tcl,$(LINE_VIEW)_$(corner).lib,$(LINE_ENV) CORNER=$(corner),$(LINE_DIR)/final_$(corner).spef,$(LINE_VIEW_INPUTS),$(LINE_VIEW))))
 
 # top, against the partition's views
 $(eval $(call pnr_stage,$(TOP_DIR),1_floorplan,flow/top/floorplan.tcl,$(TOP_FLOW) flow/line/scan.tcl $(PNR_TOP_NETLIST),,$(TOP_ENV)))
 $(eval $(call pnr_stage,$(TOP_DIR),2_pdn,flow/top/pdn.tcl,$(TOP_FLOW) flow/line/supply_pins.tcl $(PNR_TOP_SDC) $(PNR_SDC_SOURCES),$(TOP_DIR)/1_floorplan.odb,$(TOP_ENV)))
 $(eval $(call pnr_stage,$(TOP_DIR),3_gplace,flow/top/global_place.tcl,$(TOP_FLOW) flow/line/scan.tcl $(PNR_TOP_SDC) $(PNR_SDC_SOURCES),$(TOP_DIR)/2_pdn.odb,$(TOP_ENV)))
-$(eval $(call pnr_stage,$(TOP_DIR),4_dplace,flow/top/detail_place.tcl,$(TOP_FLOW) flow/line/paths.tcl flow/line/detail_place_steps.tcl $(PNR_TOP_SDC) $(PNR_SDC_SOURCES),$(TOP_DIR)/3_gplace.odb,$(TOP_ENV)))
+$(eval $(call pnr_stage,$(TOP_DIR),4_dplace,flow/top/detail_place.tcl,$(TOP_FLOW) flow/line/paths.tcl flow/line/detail_place_steps.tcl flow/line/reset_tree.tcl $(PNR_TOP_SDC) $(PNR_SDC_SOURCES),$(TOP_DIR)/3_gplace.odb,$(TOP_ENV)))
 $(eval $(call pnr_stage,$(TOP_DIR),5_cts,flow/top/clock_tree.tcl,$(TOP_TIMED),$(TOP_DIR)/4_dplace.odb,$(TOP_ENV)))
 $(eval $(call pnr_stage,$(TOP_DIR),6_groute,flow/top/global_route.tcl,$(TOP_TIMED),$(TOP_DIR)/5_cts.odb,$(TOP_ENV)))
 $(eval $(call pnr_stage,$(TOP_DIR),7_route,flow/top/detail_route.tcl,$(TOP_TIMED),$(TOP_DIR)/6_groute.odb,$(TOP_ENV)))
 $(eval $(call pnr_stage,$(TOP_DIR),final,flow/top/final.tcl,$(TOP_TIMED),$(TOP_DIR)/7_route.odb,$(TOP_ENV)))
+
+# views of the routed top for chip integration, written like the partition's
+TOP_VIEW_INPUTS := $(TOP_FLOW) $(PNR_TOP_SDC) $(PNR_SDC_SOURCES) $(TOP_DIR)/final.odb
+$(eval $(call pnr_view,$(TOP_DIR),view_abstract,flow/top/abstract.tcl,$(TOP_VIEW).lef,$(TOP_ENV),,$(TOP_VIEW_INPUTS),$(TOP_VIEW)))
+$(foreach corner,$(LINE_CORNERS),$(eval $(call pnr_view,$(TOP_DIR),view_$(corner),flow/top/timing_view.tcl,$(TOP_VIEW)_$(corner).lib,$(TOP_ENV) CORNER=$(corner),$(TOP_DIR)/final_$(corner).spef,$(TOP_VIEW_INPUTS),$(TOP_VIEW))))
+
+# Hand-off constraints of each level and mode, resolved at the slow corner in a session of their own
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNER := slow_1p08V_125C
+
+# $(1) level, $(2) folder, $(3) mode, $(4) SDC, $(5) libraries script, $(6) environment
+define handoff_sdc
+$(HANDOFF_DIR)/$(1)/$(1)_$(3).sdc: flow/line/handoff_sdc.tcl $(4) $(PNR_SDC_SOURCES) $(2)/final.odb $(2)/final_$(HANDOFF_CORNER).spef $(5)
+	@mkdir -p $$(dir $$@)
+	$(6) CORNER=$(HANDOFF_CORNER) LEVEL_LIBRARIES=$(abspath $(5)) STAGE_INPUT=$(abspath $(2)/final.odb) \
+	  PARASITICS=$(abspath $(2)/final_$(HANDOFF_CORNER).spef) MODE_SDC=$(abspath $(4)) STAGE_OUTPUT=$(abspath $$@) \
+	  $(PNR) -log $(HANDOFF_DIR)/$(1)/$(1)_$(3)_sdc.log flow/line/handoff_sdc.tcl
+endef
+
+$(eval $(call handoff_sdc,vcatrx_line,$(LINE_DIR),func,$(PNR_LINE_SDC),flow/line/libraries.tcl,$(LINE_ENV)))
+$(eval $(call handoff_sdc,vcatrx_line,$(LINE_DIR),shift,$(PNR_LINE_SHIFT_SDC),flow/line/libraries.tcl,$(LINE_ENV)))
+$(eval $(call handoff_sdc,vcatrx,$(TOP_DIR),func,$(PNR_TOP_SDC),flow/top/libraries.tcl,$(TOP_ENV)))
+$(eval $(call handoff_sdc,vcatrx,$(TOP_DIR),shift,$(PNR_TOP_SHIFT_SDC),flow/top/libraries.tcl,$(TOP_ENV)))
+
+HANDOFF_SDCS := $(foreach level,vcatrx_line vcatrx,$(foreach mode,func shift,$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc))
 
 # GDS from the final DEF and the GDS of the kit's cells, the SRAM and, at the top, the partition
 STREAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM_CELL).lef
