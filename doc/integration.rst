@@ -10,42 +10,57 @@ the interface.
 Hand-off views
 --------------
 
-``make`` builds every view from the repository and the installed tools. The
-views are written under ``build/`` and are never committed.
+``make handoff`` builds every view from the repository and the installed
+tools, after the layouts of both levels, and copies them to
+``build/handoff/vcatrx_line/`` and ``build/handoff/vcatrx/`` with a list of
+their SHA-256 sums (``build/handoff/MANIFEST.sha256``). ``make signoff``
+builds them too. Nothing under ``build/`` is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 38
+   :widths: 20 32 48
 
    * - View
-     - Partition ``vcatrx_line``
-     - Top ``vcatrx``
-   * - Netlist
-     - ``build/synth/vcatrx_line/vcatrx_line.v`` (synthesized), final netlist
-       from the routed database
-     - ``build/synth/vcatrx/vcatrx.v`` (synthesized, partition as a black
-       box), final netlist from the routed database
+     - File (in each level's folder)
+     - Made from
    * - Layout
-     - ``build/pnr/vcatrx_line/final.def`` and ``final.gds``
-     - ``build/pnr/vcatrx/final.def`` and ``final.gds`` (partition GDS merged)
+     - ``LEVEL.gds``
+     - The routed database, streamed with the kit's cell and SRAM GDS. The
+       top's GDS holds the partition's GDS merged into its four instances.
    * - Abstract
-     - ``build/pnr/vcatrx_line/vcatrx_line.lef``
-     - written from the routed top
+     - ``LEVEL.lef``
+     - The routed database of the level, with the occupied layers bloated
+       into blockages. The top's abstract is the view for chip integration.
    * - Timing views
-     - ``vcatrx_line_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``,
-       ``_fast_1p32V_m40C.lib``, each written in a session of its own from an
-       SDC without driving cells
-     - as for the partition
+     - ``LEVEL_slow_1p08V_125C.lib``, ``LEVEL_typ_1p20V_25C.lib``,
+       ``LEVEL_fast_1p32V_m40C.lib``
+     - The routed database and its extracted parasitics of the same corner,
+       with the functional constraints read without their driving cells. Each
+       corner is written in a session of its own, so that the fast view does
+       not take the slow corner's delays. The top's views are timed with the
+       partition's views of the same corner.
+   * - Netlist
+     - ``LEVEL.v``
+     - The routed database, with scan, clock tree, repair buffers and
+       physical cells. At the top the partitions are instances of the macro
+       ``vcatrx_line``.
    * - Parasitics
-     - SPEF for the slow and fast corners, extracted with the PDK's rules
-     - as for the partition
+     - ``LEVEL_slow_1p08V_125C.spef``, ``LEVEL_typ_1p20V_25C.spef``,
+       ``LEVEL_fast_1p32V_m40C.spef``
+     - Extraction of the routed database with the kit's rules, maximum RC at
+       the slow corner, minimum at the fast one, nominal at the typical one.
+       The top's SPEF holds its own nets only.
    * - Constraints
-     - ``constraints/vcatrx_line_func.sdc``, ``vcatrx_line_shift.sdc``
-     - ``constraints/vcatrx_func.sdc``, ``vcatrx_shift.sdc``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - The constraints of each mode (``constraints/``) read on the routed
+       level at the slow corner and written out resolved, so that the port
+       delays hold the clock arrivals they were closed against and the files
+       need none of the sources they read.
 
 Figures that rest on the SRAM's Liberty views are estimates in the sense of
-the macro's datasheet. The SRAM has slow, typical and fast views (the fast
-view is characterized at -55 C, the cells at -40 C).
+the macro's datasheet. This covers every timing figure of a path into or out
+of an SRAM and the partition's power. The SRAM has slow, typical and fast
+views (the fast view is characterized at -55 C, the cells at -40 C).
 
 Clocks and resets
 -----------------

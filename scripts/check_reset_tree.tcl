@@ -21,8 +21,10 @@ proc driver_of {net} {
   return NULL
 }
 
+# hold repair puts delay cells where repair would put buffers
 proc is_repeater {inst} {
-  return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
+  set master [[$inst getMaster] getName]
+  return [expr {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_dlygate*} $master]}]
 }
 
 proc input_of {inst} {
