@@ -125,8 +125,12 @@ HANDOFF_CORNER := slow_1p08V_125C
 
 # $(1) level, $(2) folder, $(3) mode, $(4) SDC, $(5) libraries script, $(6) environment
 define handoff_sdc
-$(HANDOFF_DIR)/$(1)/$(1)_$(3).sdc: flow/line/handoff_sdc.tcl $(4) $(PNR_SDC_SOURCES) $(2)/final.odb $(2)/final_$(HANDOFF_CORNER).spef $(5)
+$(HANDOFF_DIR)/$(1)/$(1)_$(3).sum: pnr-force flow/line/handoff_sdc.tcl $(4) $(PNR_SDC_SOURCES) $(2)/final.odb $(2)/final_$(HANDOFF_CORNER).spef $(5)
 	@mkdir -p $$(dir $$@)
+	@sha256sum $$(filter-out pnr-force,$$^) | sed 's| .*||' > $$@.new.$$$$$$$$; \
+	  cmp -s $$@.new.$$$$$$$$ $$@ && rm -f $$@.new.$$$$$$$$ || mv -f $$@.new.$$$$$$$$ $$@
+
+$(HANDOFF_DIR)/$(1)/$(1)_$(3).sdc: $(HANDOFF_DIR)/$(1)/$(1)_$(3).sum
 	$(6) CORNER=$(HANDOFF_CORNER) LEVEL_LIBRARIES=$(abspath $(5)) STAGE_INPUT=$(abspath $(2)/final.odb) \
 	  PARASITICS=$(abspath $(2)/final_$(HANDOFF_CORNER).spef) MODE_SDC=$(abspath $(4)) STAGE_OUTPUT=$(abspath $$@) \
 	  $(PNR) -log $(HANDOFF_DIR)/$(1)/$(1)_$(3)_sdc.log flow/line/handoff_sdc.tcl
@@ -145,7 +149,11 @@ STREAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.
 
 # $(1) folder, $(2) design, $(3) extra LEF files, $(4) extra GDS files
 define stream_gds
-$(1)/final.gds: $(1)/final.def flow/line/stream_gds.py $(4)
+$(1)/final_gds.sum: pnr-force $(1)/final.def flow/line/stream_gds.py $(4)
+	@sha256sum $(1)/final.def flow/line/stream_gds.py $(4) | sed 's| .*||' > $$@.new.$$$$$$$$; \
+	  cmp -s $$@.new.$$$$$$$$ $$@ && rm -f $$@.new.$$$$$$$$ || mv -f $$@.new.$$$$$$$$ $$@
+
+$(1)/final.gds: $(1)/final_gds.sum
 	$(KLAYOUT) -zz -r flow/line/stream_gds.py -rd design=$(2) -rd def_file=$(1)/final.def -rd out_file=$(1)/final_new.gds \
 	  -rd "lef_files=$(STREAM_LEFS) $(3)" -rd "gds_files=$(STREAM_GDS) $(4)" \
 	  -rd map_file=$(PLATFORM_DIR)/sg13g2.map > $(1)/final_gds.log 2>&1 || { tail -5 $(1)/final_gds.log; exit 1; }
