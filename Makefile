@@ -76,7 +76,7 @@ placement-check-top: $(BUILD)/pnr/vcatrx/3_gplace.odb
 # every level from a clean checkout to GDS and the hand-off views, then the sign-off of each
 # level, the rate check and the project's own checks; every step runs, side by side under make -j,
 # each into its own log, and the target fails if any of them failed
-SIGNOFF_STEPS := signoff-top signoff-line rate-check flat-timing ir scan-flush reset-check sky130-compare \
+SIGNOFF_STEPS := signoff-line signoff-top rate-check flat-timing ir scan-flush reset-check sky130-compare \
   kits drop-buffers reset-tree floorplan
 STEP_DIR := $(BUILD)/signoff/steps
 step_targets_flat-timing := flat-timing port-skew
@@ -104,6 +104,9 @@ signoff:
 signoff-build: synth synth-sky130 route handoff
 
 signoff-steps: $(addprefix step-,$(SIGNOFF_STEPS))
+
+# The top's levels and power items read the partition's whole run, so that run must end first.
+step-signoff-top: step-signoff-line
 
 $(addprefix step-,$(SIGNOFF_STEPS)): step-%:
 	@start=$$(date +%s); \

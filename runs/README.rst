@@ -279,3 +279,36 @@ failing test, named in its record.
      - 0 router, 0 deck, LVS clean
      - die 2,350,880 um2, 20.97 mW
      - ``line-signoff-4``
+   * - line-route-5, reset trees
+     - 7e8a3d8
+     - partition
+     - routed
+     - +0.704 (flow)
+     - 0
+     - +0.087 (flow)
+     - 1,737 gcell edges over the adjusted capacity, all with free tracks
+     - 0 router
+     - 1,212,265 um2 design area, 52%
+     - ``reset-tree``
+   * - line-s3
+     - 7e8a3d8 (layout of line-route-5)
+     - partition
+     - whole sign-off
+     - +0.692
+     - 0
+     - +0.062
+     - 1,737 gcell edges over the adjusted capacity, all with free tracks
+     - 0 router, 0 deck, LVS clean
+     - die 2,350,880 um2, 20.38 mW
+     - ``reset-tree``
+   * - top-s3
+     - 7e8a3d8 (same layouts)
+     - top
+     - routed, sign-off timing
+     - +0.573
+     - 0
+     - +0.090
+     - 1 gcell edge over the adjusted capacity, with free tracks
+     - 0 router
+     - die 13,364,860 um2
+     - ``reset-tree``
