@@ -1241,7 +1241,10 @@ out, are described in Protocol models. The runs are named with
    * - lom_sq
      - one member falls silent in the middle of a packet (overrun stop, then
        loss of multiframe), relocks with another member's SQ, then an SQ of
-       70, then both SQs set right
+       70, then both SQs set right; SQ swaps in pairs by the H4 while the
+       group loads and while it runs (no stop, old lane order kept), an SQ
+       out of range by the H4 in RUN, and a loss of multiframe while the
+       group loads
    * - delay
      - a lead 6 bytes under ``LEAD_LIMIT`` (the group stays out of RUN with
        the delay alarm and no stop), 56 us of delay (delay alarm), and one

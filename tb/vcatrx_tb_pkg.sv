@@ -277,6 +277,10 @@ package vcatrx_tb_pkg;
     realtime reset_release = 0;
     realtime first_c1[4];
 
+    // h4 bytes and extra j1 rows of single vc-4s, by vc-4 number and member
+    byte unsigned h4_value[longint];
+    int j1_row[longint];
+
     function new(group_stream stream);
       this.stream = stream;
       for (int m = 0; m < MEMBERS; m++) begin
@@ -350,6 +354,20 @@ package vcatrx_tb_pkg;
       k = g - f * VC4_BYTES;
     endfunction
 
+    static function longint vc4_key(int m, longint f);
+      return f * MEMBERS + m;
+    endfunction
+
+    // An extra j1 on the path overhead byte of a later row moves the member's h4 down by as many
+    // rows, and leaves every payload byte where it was
+    function void move_h4(int m, longint f, int rows);
+      j1_row[vc4_key(m, f)] = rows;
+    endfunction
+
+    function void set_h4(int m, longint f, byte unsigned value);
+      h4_value[vc4_key(m, f)] = value;
+    endfunction
+
     function void mark_reset();
       reset_release = $realtime;
     endfunction
@@ -389,13 +407,16 @@ package vcatrx_tb_pkg;
             longint g = frame * VC4_BYTES + row * POH_PERIOD + col - TOH_SLOTS - offset[m] + g_shift;
             longint f = floor_div(g, VC4_BYTES);
             int k = g - f * VC4_BYTES;
+            longint key = vc4_key(m, f);
+            int rows = j1_row.exists(key) ? j1_row[key] : 0;
             is_spe = 1;
-            is_j1 = (k == 0);
+            is_j1 = (k == 0) || (rows > 0 && k == POH_PERIOD * rows);
             if (is_j1) j1_time[m] = $realtime;
             if (k % POH_PERIOD == 0) begin
-              if (k == H4_INDEX) begin
+              if (k == H4_INDEX + POH_PERIOD * rows) begin
                 value = h4_byte(mfi_of(m, f), h4_sq[m]);
                 if (f == broken_frame[m]) value = {4'd0, 4'(broken_mfi1[m])};
+                if (h4_value.exists(key)) value = h4_value[key];
               end else begin
                 value = poh_byte(k / POH_PERIOD);
               end
@@ -588,6 +609,30 @@ package vcatrx_tb_pkg;
       return 0;
     endfunction
 
+    // A frame cut short by a stop need not start with a whole sequence number, but it is still a
+    // prefix of the destuffed bytes after some flag of the stream, from the last matched frame on
+    function bit sent_prefix(const ref byte unsigned d[$]);
+      longint first = (pointer > 0 && pointer <= model.outcomes.size()) ? model.outcomes[pointer - 1].start_index : 0;
+      if (stream == null) return 0;
+      for (longint flag = first; flag < stream.bytes.size(); flag++) begin
+        longint index = flag + 1;
+        int i = 0;
+        if (stream.bytes[flag] != FLAG) continue;
+        while (i < d.size() && index < stream.bytes.size()) begin
+          byte unsigned value = stream.bytes[index++];
+          if (value == FLAG) break;
+          if (value == ESCAPE) begin
+            if (index >= stream.bytes.size() || stream.bytes[index] == FLAG) break;
+            value = stream.bytes[index++] ^ 8'h20;
+          end
+          if (value != d[i]) break;
+          i++;
+        end
+        if (i == d.size()) return 1;
+      end
+      return 0;
+    endfunction
+
     function void check(byte unsigned d[$], bit tuser);
       frame_outcome o;
       bit complete;
@@ -595,7 +640,7 @@ package vcatrx_tb_pkg;
       frames++;
       if (resync && d.size() < 4) begin
         if (short_match(d, tuser)) return;
-        if (tuser) begin
+        if (tuser && sent_prefix(d)) begin
           truncated++;
           disturbed = 1;
           return;
@@ -611,7 +656,7 @@ package vcatrx_tb_pkg;
           return;
         end
         if (index < 0) begin
-          if (tuser) begin
+          if (tuser && sent_prefix(d)) begin
             truncated++;
             disturbed = 1;
             return;

@@ -741,6 +741,64 @@ package vcatrx_test_pkg;
       if (stimulus.cycle >= start2 + LINE_CYCLES_PER_FRAME) fail("the member checks ran past the next frame start");
     endtask
 
+    // The end of lom_sq changes SQs and the lock of members by their h4 in the vc-4 of its last
+    // presets, whose MFI1 is made 15. The four members of phase 1 of partition 1 swap their SQs in
+    // pairs while the group loads, and those of partition 3 while it runs. Each four see their h4
+    // in one drop word, so the SQ map never changes. A member then takes an SQ out of range in RUN,
+    // and after its preset another loses its lock while the group loads.
+    localparam longint LAST_PRESET_VC4 = 4;
+    int load_swaps[4];
+    int run_swaps[4];
+    int moved;
+    int moved_sq;
+    int mismatched;
+
+    // LOAD starts about 14 slots after the slowest member passes the start word of a member that
+    // locked at its h4, and an h4 moved down by one row comes 260 payload bytes late, so with this
+    // lead over the slowest member the h4 falls in the middle of LOAD
+    localparam int LOAD_LEAD = 246;
+
+    function void swap_phase(int n, int rows, int delay, ref int taken[$], output int group[4]);
+      longint last = LAST_PRESET_VC4;
+      for (int j = 0; j < 4; j++) begin
+        group[j] = 16 * n + 4 + j;
+        if (group[j] inside {taken}) fail($sformatf("member %0d is needed for an SQ swap", group[j]));
+        taken.push_back(group[j]);
+        stimulus.set_delay(group[j], delay);
+      end
+      for (int j = 0; j < 4; j++) begin
+        int sq = stimulus.sq[group[j ^ 1]];
+        stimulus.set_h4(group[j], last - 1, {4'(sq >> 4), 4'd14});
+        stimulus.set_h4(group[j], last, {4'(sq), 4'd15});
+        stimulus.move_h4(group[j], last, rows);
+      end
+    endfunction
+
+    // The swaps in RUN come about 10 us after the group starts, the SQ out of range about 26 us
+    // after it, and the third mismatch in the LOAD after the next vc-4's h4.
+    function void plan_sq_changes(int taken[$]);
+      longint last = LAST_PRESET_VC4;
+      int slowest = stimulus.delay[slow_member];
+      stimulus.mfi0 = floor_mod(15 - last, 16) + 16 * random_value(MFI_MODULUS / 16);
+      swap_phase(1, 1, slowest - LOAD_LEAD, taken, load_swaps);
+      swap_phase(3, 2, slowest - 300, taken, run_swaps);
+      moved = 32;
+      while (moved inside {taken}) moved++;
+      taken.push_back(moved);
+      stimulus.set_delay(moved, slowest - 260);
+      moved_sq = 8'hC0 | stimulus.sq[moved];
+      stimulus.set_h4(moved, last - 1, {4'(moved_sq >> 4), 4'd14});
+      stimulus.set_h4(moved, last, {4'(moved_sq), 4'd15});
+      stimulus.move_h4(moved, last, 3);
+
+      // MFI1 6, 7 and 8 where 14, 15 and 0 are due; the last phase brings its h4 late in the word
+      mismatched = 28;
+      while (mismatched inside {taken}) mismatched++;
+      stimulus.set_delay(mismatched, slowest - LOAD_LEAD);
+      for (int i = 0; i < 3; i++) stimulus.set_h4(mismatched, last - 1 + i, 8'(i + 6));
+      stimulus.move_h4(mismatched, last + 1, 1);
+    endfunction
+
     // The fastest member falls silent mid-packet. While its timeout runs, another fast member of
     // its partition relocks with the SQ of the slowest member there, a duplicate, and the slowest
     // member relocks with SQ 70 later in the same frame. Last all three relock with their own SQs.
@@ -751,6 +809,7 @@ package vcatrx_test_pkg;
       int partner_sq;
       int other_sq;
       int frames;
+      longint last;
       configure(6, 400);
       stream.good_lengths = '{1518, 1200, 900};
       victim = fast_member;
@@ -760,6 +819,12 @@ package vcatrx_test_pkg;
       stimulus.set_delay(partner, 20);
       partner_sq = stimulus.sq[partner];
       other_sq = stimulus.sq[other];
+      plan_sq_changes('{victim, partner, other});
+
+      // the h4 before the last presets carries the SQs they write, so that the h4 after them takes
+      // the same SQ whether or not a preset breaks the pair of MFI1 14 and 15
+      stimulus.set_h4(partner, LAST_PRESET_VC4 - 1, {4'(partner_sq >> 4), 4'd14});
+      stimulus.set_h4(other, LAST_PRESET_VC4 - 1, {4'(other_sq >> 4), 4'd14});
       start_up();
       reg_write(IRQ_ENABLE, 32'h1F);
       start_group();
@@ -808,12 +873,75 @@ package vcatrx_test_pkg;
       stimulus.set_sq(partner, partner_sq);
       stimulus.set_sq(other, other_sq);
       preset_members('{victim, partner, other});
+      last = preset_frame[victim];
+      if (preset_frame[partner] > last) last = preset_frame[partner];
+      if (preset_frame[other] > last) last = preset_frame[other];
+      if (last != LAST_PRESET_VC4) fail($sformatf("the last presets fell in vc-4 %0d, not in vc-4 %0d", last, LAST_PRESET_VC4));
       reg_write(ALARM, 32'h1F);
       wait_state(RUN, 150.0, "the SQs were set right");
       wait_frames(10, 100.0, "the SQs were set right");
       reg_expect(ALARM, 32'h1F, 0, "ALARM after the SQs were set right");
       check_irq(0, "without alarms");
-      stop_and_count(3);
+      sq_changes();
+      stop_and_count(4);
+    endtask
+
+    task check_swapped(int group[4], string state);
+      for (int j = 0; j < 4; j++)
+        reg_expect(member_address(group[j], MEMBER_STATUS), 32'hFF_0001, (stimulus.sq[group[j ^ 1]] << 16) | 1,
+                   $sformatf("MEMBER_STATUS of member %0d after an SQ swap in %s", group[j], state));
+    endtask
+
+    // the receiver has seen the member's h4 in the given vc-4, moved down by the given rows
+    task wait_h4(int m, longint f, int rows = 0);
+      longint now;
+      int k;
+      do begin
+        @(posedge bus.line_clk);
+        stimulus.member_phase(m, now, k);
+      end while (now < f || now == f && k < H4_INDEX + POH_PERIOD * rows + 40);
+    endtask
+
+    task sq_changes();
+      int frames;
+      int truncated;
+
+      // the swapped members keep the lanes they had when the group entered LOAD, so the stream goes
+      // on in the old order with neither a stop nor an alarm
+      check_swapped(load_swaps, "LOAD");
+      wait_h4(run_swaps[0], LAST_PRESET_VC4, 2);
+      check_swapped(run_swaps, "RUN");
+      reg_expect(STATUS, 32'h33, 32'h30 | RUN, "STATUS after SQ swaps in LOAD and RUN");
+      wait_frames(10, 100.0, "SQ swaps in LOAD and RUN");
+      reg_expect(ALARM, 32'h1F, 0, "ALARM after SQ swaps in LOAD and RUN");
+      reg_expect(GROUP_STOPS, 32'hFFFF_FFFF, 2, "GROUP_STOPS after SQ swaps in LOAD and RUN");
+
+      // an SQ out of range in RUN stops the group, and of the requests before the stop at most the
+      // open frame reaches the output, cut short and with tuser set
+      board.open_resync();
+      truncated = board.truncated;
+      wait_alarm(ALARM_SQ | ALARM_STOP, 60.0, "an SQ out of range in RUN");
+      reg_expect(ALARM, 32'h0D, 0, "ALARM after an SQ out of range in RUN");
+      reg_expect(STATUS, 32'h33, 32'h10 | IDLE, "STATUS after an SQ out of range in RUN");
+      reg_expect(member_address(moved, MEMBER_STATUS), 32'hFF_0001, (moved_sq << 16) | 1, "MEMBER_STATUS with an SQ out of range");
+      reg_expect(GROUP_STOPS, 32'hFFFF_FFFF, 3, "GROUP_STOPS after an SQ out of range in RUN");
+      check_irq(1, "with an SQ out of range");
+      if (board.truncated > truncated + 1) fail($sformatf("%0d frames cut short by one stop", board.truncated - truncated));
+      frames = board.frames;
+
+      // The preset sets the SQ right, and the group starts again at the member's next h4. The
+      // member that mismatched at its last two h4s mismatches again while the group loads, which
+      // stops the group before it reads a byte.
+      preset_members('{moved});
+      reg_write(ALARM, 32'h1F);
+      wait_alarm(ALARM_LOM | ALARM_STOP, 200.0, "a third mismatch in LOAD");
+      reg_expect(ALARM, 32'h0E, 0, "ALARM after a third mismatch in LOAD");
+      reg_expect(STATUS, 32'h13, IDLE, "STATUS after a third mismatch in LOAD");
+      reg_expect(line_alarm_address(mismatched / 16), 32'hFFFF, 1 << (mismatched % 16), "LINE_ALARM after a third mismatch in LOAD");
+      reg_expect(member_address(mismatched, MEMBER_ALARM), 1, 1, "MEMBER_ALARM after a third mismatch in LOAD");
+      reg_expect(member_address(mismatched, MEMBER_STATUS), 1, 0, "MEMBER_STATUS after a third mismatch in LOAD");
+      reg_expect(GROUP_STOPS, 32'hFFFF_FFFF, 4, "GROUP_STOPS after a third mismatch in LOAD");
+      if (board.frames != frames) fail($sformatf("%0d frames delivered after the SQ out of range", board.frames - frames));
     endtask
 
     // after a line reset in mid-traffic four members acquire from h4 alone, starting at mfi1 = 14,
