@@ -250,15 +250,15 @@ cycle. Synthesis of the present RTL at each depth gives:
    * - 1
      - 22,337
      - 5,100
-     - 12.00
+     - 12.000000
    * - 2
      - 22,926
      - 5,612
-     - 12.00
+     - 12.000000
    * - 3
      - 23,364
      - 6,125
-     - 12.00
+     - 12.000000
 
 Depth 1 is nearest the estimate and was the first choice. Routed, it missed
 setup at the slow corner by 0.131 ns on the refill address into the SRAMs, and
@@ -1224,7 +1224,10 @@ out, are described in Protocol models. The runs are named with
        one macro on consecutive SQs, presets of a fast member in RUN and in
        the ALIGN wait that follows, and a short stall of ``m_axis_tready``. A
        backlogged window prints ``FIGURE destuffer_bytes_per_cycle``, which
-       must be 12, and the run gives the activity for power.
+       must be 12, and the run gives the activity for power. The figure is
+       the group bytes between two frame ends whose closing flags share a
+       lane of the 12-byte word, divided by the core cycles between them, for
+       the slowest such pair at least half the window apart
    * - caught_up
      - the read side caught up with the slowest member and ``m_axis_tready``
        low one cycle in ten, a ``reg_rst_n`` during a register write, a stall

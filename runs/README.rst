@@ -312,3 +312,25 @@ failing test, named in its record.
      - 0 router
      - die 13,364,860 um2
      - ``reset-tree``
+   * - rate figure
+     - fdaa9f5
+     - top
+     - testbench
+     -
+     -
+     -
+     -
+     -
+     - 12.000000 bytes a cycle at STAGE_DEPTH 1, 2 and 3
+     - ``rate-figure``
+   * - mutants, third round
+     - 82f9ca1
+     - top
+     - sign-off mutants check
+     -
+     -
+     -
+     -
+     -
+     - 25 of 30 (83.3%), control 16 of 20
+     - ``mutants-4``

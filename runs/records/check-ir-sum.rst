@@ -135,3 +135,20 @@ the layouts as absolute paths outside the checkout (``IR_LINE_LAYOUT=/var/cache/
 sign-off runs then recorded no DEF among their inputs, and ``ir_sum.py`` refused them as a run of
 another layout. The checks therefore need the layouts under the checkout's ``build``, as
 ``make signoff`` gives them.
+
+Layouts outside the checkout
+----------------------------
+
+A run states the DEF it read only when the DEF's path lies in the checkout. ``make ir-runs``
+now gives a layout from elsewhere to the sign-off runs through a link under ``build/ir/layouts``.
+Run on the layouts with reset trees, given as ``IR_LINE_LAYOUT=/var/cache/vcatrx/s3/pnr/vcatrx_line``
+and ``IR_TOP_LAYOUT=/var/cache/vcatrx/s3/pnr/vcatrx`` (run ``ir-outside``, commit 7e8a3d8), both
+runs recorded the DEF and the sum passed:
+
+.. code-block:: text
+
+   vcatrx_line   VDD              0.482  pass        _20060_ (298.061, 1020.18)
+   vcatrx_line   VSS              0.256  pass        clkbuf_leaf_230_core_clk (658.924, 441.883)
+   vcatrx        VDD              0.557  pass        FILLER_144_5387 (2586.72, 2426.76)
+   vcatrx        VSS              0.636  pass        FILLER_144_5387 (2586.72, 2430.54)
+   PASS ir_sum: VDD drops at most 1.039 mV over the levels (budget 36 mV)
