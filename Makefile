@@ -33,7 +33,7 @@ handoff: route $(LINE_VIEWS) $(TOP_VIEWS) $(HANDOFF_SDCS)
 	    cp $$layout/final_$$corner.spef $$out/$${level}_$$corner.spef; \
 	  done; \
 	done
-	cd $(HANDOFF_DIR) && find vcatrx_line vcatrx -type f ! -name '*.log' | sort | xargs sha256sum > MANIFEST.sha256
+	cd $(HANDOFF_DIR) && find vcatrx_line vcatrx -type f ! -name '*.log' ! -name '*.sum' | sort | xargs sha256sum > MANIFEST.sha256
 	@cat $(HANDOFF_DIR)/MANIFEST.sha256
 
 # continuous integration: function, layout through placement, equivalence and early sign-off
