@@ -1177,6 +1177,17 @@ synchronizer clock. The top's clock tree is balanced against the partitions'
 insertion delay from their timing views, because the partitions' port
 registers and the top's registers meet on the paths above.
 
+Each synchronized reset is distributed by a buffer tree that the flow builds
+after global placement (``flow/line/reset_tree.tcl``). The reset pins are
+grouped by recursive bisection into clusters of at most 8, the kit's fanout
+limit, with one buffer at the centre of each cluster, level by level up to one
+root buffer behind the synchronizer's bypass multiplexer. The tree is kept
+from later repair, which may add delay only on the net ahead of the root. The
+partition's core reset reaches its 4,207 pins through 5 levels, and the top's
+through 4. Flops without a reset have their reset pins on tie cells of at most
+8 pins each. ``make reset-tree`` checks the routed levels for a chain behind
+any branch.
+
 The SRAM inputs need 0.34 ns (A_ADDR) and 0.36 ns (A_DIN) of hold at the fast
 corner, plus 50 ps of uncertainty, against 0.13 to 0.17 ns of clock-to-output,
 so each timed input needs about 0.25 ns of delay (R9). Hold repair of the
