@@ -569,7 +569,9 @@ before any run is built.
    * - Check
      - Result
    * - Packets, RTL, IHP and sky130 netlists, ``STAGE_DEPTH`` 2
-     - 170 packets, 59,938 bytes identical (run check-sky130-compare)
+     - 170 packets (2 closed with ``tuser``), 3,784 beats and 59,938 bytes
+       identical, 138,796 bytes of capture each (closing ``make signoff`` run
+       of commit 82f9ca1)
    * - sky130 cells in IHP netlists
      - none, synthesized and routed (``make synth-kits``, ``make layout-kits``)
 
