@@ -118,3 +118,19 @@ exited 2.
 Not checked: the routed netlists (``build/pnr/*/final.v``), any other bench run, four-state
 behaviour (the runs are two-state with random initial values, seed 1), and timing, since every
 model here has zero delay.
+
+STAGE_DEPTH 2, closing run
+--------------------------
+
+In the closing ``make signoff`` run of commit 82f9ca1 the check compared the synthesized netlists
+of that commit at ``STAGE_DEPTH`` 2 and passed in 560 s:
+
+.. code-block:: text
+
+   rtl         3784 beats    170 packets    2 with tuser     59938 bytes
+   ihp         3784 beats    170 packets    2 with tuser     59938 bytes
+   sky130      3784 beats    170 packets    2 with tuser     59938 bytes
+   same     rtl against ihp: 138796 bytes of dump identical
+   same     rtl against sky130: 138796 bytes of dump identical
+   same     ihp against sky130: 138796 bytes of dump identical
+   SKY130 COMPARE PASS
