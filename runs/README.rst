@@ -334,3 +334,25 @@ failing test, named in its record.
      -
      - 25 of 30 (83.3%), control 16 of 20
      - ``mutants-4``
+   * - closing run, partition
+     - 82f9ca1, clean checkout
+     - partition
+     - make signoff, SIGNOFF PASS
+     - +0.692
+     - 0
+     - +0.062
+     - 1,737 gcell edges over the adjusted capacity, all with free tracks
+     - 0 router, 0 deck, LVS clean
+     - die 2,350,880 um2, 51.8%, 20.38 mW
+     - ``closing-run``
+   * - closing run, top
+     - 82f9ca1, clean checkout
+     - top
+     - make signoff, SIGNOFF OPEN on the pending rows
+     - +0.573
+     - 0
+     - +0.090
+     - 1 gcell edge over the adjusted capacity, with free tracks
+     - 0 router, 0 deck, LVS clean
+     - die 13,364,860 um2, 104.9 mW
+     - ``closing-run``

@@ -12,26 +12,27 @@ with the sky130 wrappers is kept as a synthesized reference.
 
 ![Routed top vcatrx](doc/images/vcatrx.png)
 
-The routed top (layout of commit 7e8a3d8, runs `line-route-5` and `top-s3`): the four partitions
-abut the south edge with 20 um channels, the top's own logic fills the rows above them around the
-AXI4-Stream pins at the centre of the north edge, and the process-monitor keep-out stands north
-of `u_line2`. The partition alone is in `doc/images/vcatrx_line.png`: its four SRAMs sit in the
-corners with their pins facing the central logic band. Both pictures are drawn by
-`scripts/layout_picture.tcl` from the routed DEF files.
+The routed top (closing run, commit 82f9ca1): the four partitions abut the south edge with
+20 um channels, the top's own logic fills the rows above them around the AXI4-Stream pins at the
+centre of the north edge, and the process-monitor keep-out stands north of `u_line2`. The
+partition alone is in `doc/images/vcatrx_line.png`: its four SRAMs sit in the corners with their
+pins facing the central logic band. Both pictures are drawn by `scripts/layout_picture.tcl` from
+the routed DEF files (`make layout-pictures`) and scaled down.
 
 ## Status
 
-The RTL is frozen at commit 096a086 (STAGE_DEPTH 2). The layouts of both levels were rebuilt at
-commit 7e8a3d8, whose flow gives every synchronized reset a buffer tree in place of the repair
-chains it had. On that layout:
+One `make -j4 signoff` ran end to end on a clean checkout of commit 82f9ca1 (record
+`runs/records/closing-run.rst`, 219 minutes). Its verdicts:
 
-- The partition `vcatrx_line` passed every check of a whole sign-off run but `record` (run
-  `line-s3`), whose figures then moved with the new layout. They were recorded again (runs
-  `line-record`, `top-record`).
-- The top `vcatrx` passed setup, hold, clocks, structure and crossings (run `top-s3`); its
-  electrical and parasitics items fail only on the two `tool:` rows below.
-- The closing `make signoff` run, from a clean checkout of commit 82f9ca1, is not finished. The
-  design is **not signed off**, and the figures below are those of the runs named beside them.
+- `vcatrx_line`: **SIGNOFF PASS**, every check of the whole run passed.
+- `vcatrx`: **SIGNOFF OPEN** with 28 checks passed; open only on `mutants`, `parasitics` and `electrical`, whose misses are the three rows of `signoff/pending` below. DRC (0 violations, 10,329 s), LVS and the `levels` check pass.
+- Every own script passed: the rate check, flat timing and port skew, IR sum and current
+  density, scan flush, the four-state reset check, the sky130 comparison, the kit checks, the
+  drop-port buffers, the reset trees and the placement and floorplan checks.
+
+The design is therefore **not signed off**: the top stays open on the rows below. The RTL is
+frozen at commit 096a086 (STAGE_DEPTH 2). Later commits than 82f9ca1 change documents, records
+and the list of files in the hand-off manifest only.
 
 Open, each in `signoff/pending` with its figure and reason:
 
@@ -40,40 +41,67 @@ Open, each in `signoff/pending` with its figure and reason:
   equivalent at the ports by a model and three only argued (`runs/records/mutants-4.rst`).
 - `vcatrx:electrical:port_buffers` and `vcatrx:parasitics:*` (`tool:`): sign-off reads each
   partition by its timing view, so at the 164 drop ports, where the partitions abut the south
-  edge, it finds no buffer and no wire. `make drop-buffers` stands in for both.
+  edge, it finds no buffer and no wire. `make drop-buffers` stands in for both and passes.
 - The static IR drop is judged with the supply ideal at every supply pin of a level, as no
   package or chip grid is known.
 
 ## Targets and results
 
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| setup, routed partition, every corner and mode | >= 0 | +0.692 ns (slow) | `line-s3`, 7e8a3d8 |
-| hold, routed partition, every corner and mode | >= 0 | +0.062 ns (fast) | `line-s3`, 7e8a3d8 |
-| setup, routed top | >= 0 | +0.573 ns (slow) | `top-s3`, 7e8a3d8 |
-| hold, routed top | >= 0 | +0.090 ns (fast) | `top-s3`, 7e8a3d8 |
-| recovery and removal, partition | >= 0 | recovery +5.525 ns (slow), removal +0.486 ns (shift, fast) | `line-s3`, 7e8a3d8 |
-| DRC, LVS (partition) | 0, clean | 0, clean | `line-s3`, 7e8a3d8 |
-| DRC, LVS (top) | 0, clean | not yet run on this layout; 0 and clean on the layout of 096a086 | `top-signoff-1`, 6161fea |
-| reset distribution | trees, fanout <= 8 | 4,207 pins of the partition's core reset behind 8 buffers each, no chain after a branch | `make reset-tree`, 7e8a3d8 |
-| static IR drop, both levels added | <= 36 mV a rail | 1.039 mV (VDD), 0.892 mV (VSS) | `make ir-sum` (run `ir-outside`), 7e8a3d8 |
-| power, bench activity | | partition 20.38 mW; top 104.9 mW with the four partitions | `line-s3`, `top-record`, 7e8a3d8 |
-| rate into the destuffer, backlogged | 12 bytes a cycle | 12.000000 at STAGE_DEPTH 1, 2 and 3 | bench workload and `scripts/rate_check.sh`, fdaa9f5 |
-| bench run time | < 40 s | 37.2 s of simulation on a loaded machine (seven runs) | `line-s3`, 7e8a3d8 |
-| coverage, lines and branches | >= 90% | 100% and 99.1% (partition); 99.0% and 98.4% (top) | `line-s3`; mutants round 3, 82f9ca1 |
-| mutants, all and control (top) | >= 85% and 70% | 83.3% (25 of 30) and 80% (16 of 20) | mutants round 3, 82f9ca1 |
-| mutants, all and control (partition) | >= 85% and 70% | 86.7% (26 of 30) and 75% (15 of 20) | `line-s3`, 7e8a3d8 |
-| partition size | about 17,000 cells (planned 23,000) | 22,926 | synthesis, 096a086 |
-| top size | about 16,000 cells of its own (planned 25,000) | 24,928 | synthesis, 096a086 |
-| partition utilization and aspect | 52%, 1.5:1 | 51.8%, 1.501 | `line-s3`, 7e8a3d8 |
-| partition die | 2,300,000 to 2,400,000 um2 | 1251.36 x 1878.66 um (2,350,880 um2) | `line-s3`, 7e8a3d8 |
-| top die | 12,800,000 to 13,500,000 um2 | 5065.44 x 2638.44 um (13,364,860 um2), aspect 0.521 | `top-record`, 7e8a3d8 |
-| channels, keep-out | <= 20 um, 250 x 250 um | 20.00 um, 250 x 250 um at (3544.08, 1878.66) | floorplan check, 096a086 |
+All figures come from the closing run of commit 82f9ca1 unless another run is named.
 
-The own checks on the layout of 096a086 (flat timing setup +0.549 ns and hold +0.079 ns, port
-skew 0.260 ns against 0.5 ns, scan flush through ten chains, the four-state reset check, the
-sky130 comparison of 170 packets and 59,938 bytes, current density at 0.089 of the limit) run
-again in the closing run on the present layout.
+| target | limit | measured | run |
+|---|---|---|---|
+| setup, routed partition, every corner and mode | >= 0 | +0.692 ns (slow) | closing, partition |
+| hold, routed partition, every corner and mode | >= 0 | +0.062 ns (fast) | closing, partition |
+| setup, routed top | >= 0 | +0.573 ns (slow) | closing, top |
+| hold, routed top | >= 0 | +0.090 ns (fast) | closing, top |
+| flat timing, both levels, slow and fast, func and shift | >= 0 | setup +0.569 ns, hold +0.087 ns | closing, `make flat-timing` |
+| port skew at the port registers | 0.5 ns (func), 1.2 ns (shift) | worst 0.195 ns (func) and 0.202 ns (shift) from the mean | closing, `make port-skew` |
+| recovery and removal, partition | >= 0 | recovery +5.525 ns (slow), removal +0.486 ns (shift, fast) | closing, partition |
+| DRC, LVS (partition) | 0, clean | 0, clean | closing, partition |
+| DRC, LVS (top) | 0, clean | 0, clean (DRC 10,329 s) | closing, top |
+| reset distribution | trees, fanout <= 8 | partition core reset: 4,207 pins behind 8 buffers each; top: 3,222 behind 6; no chain after a branch | closing, `make reset-tree` |
+| static IR drop, both levels added | <= 36 mV a rail | 1.039 mV (VDD), 0.892 mV (VSS) | closing, `make ir-sum` |
+| DC current density | <= the technology LEF's | worst 0.098 of its limit (Metal1 of the partition) | closing, `make current-density` |
+| power, bench activity | | partition 20.38 mW; top 104.9 mW with the four partitions | closing |
+| rate into the destuffer, backlogged | 12 bytes a cycle | 12.000000 at STAGE_DEPTH 1, 2 and 3 | closing, `scripts/rate_check.sh` |
+| request to destuffer input | <= 6 cycles | 5 cycles, held by an RTL assertion | bench, every run |
+| bench run time | < 40 s | 38.5 s of simulation for seven runs, beside other steps | closing, partition |
+| coverage, lines and branches | >= 90% | 100% and 99.1% (partition); 99.0% and 98.4% (top) | closing |
+| mutants, all and control (top) | >= 85% and 70% | 83.3% (25 of 30) and 80% (16 of 20) | closing, top |
+| mutants, all and control (partition) | >= 85% and 70% | 86.7% (26 of 30) and 75% (15 of 20) | closing, partition |
+| scan shift through every chain | 10 chains | 10 pass, 28,122 scan flops, all on chains | closing, `make scan-flush` |
+| no control output unknown after reset | none | none, RTL and routed netlists of both levels | closing, `make reset-check` |
+| sky130 reference packets | byte for byte | 170 packets, 59,938 bytes, identical in RTL, IHP and sky130 netlists | closing, `make sky130-compare` |
+| sky130 cells in IHP netlists | none | none, synthesized and routed | closing, `make synth-kits layout-kits` |
+| equivalence, synthesized and routed netlists | proved | equivalent, both levels | closing, equiv and rtl checks |
+| partition size | about 17,000 cells; planned 23,000 | 22,922 (flat synthesis of 096a086's RTL: 22,926) | closing, partition |
+| top size | about 16,000 cells of its own; planned 25,000 | 24,924 (24,928) | closing, top |
+| partition utilization and aspect | 52%, 1.5:1 | 51.8%, 1.501 | closing, partition |
+| partition die | 2,300,000 to 2,400,000 um2 | 1251.36 x 1878.66 um (2,350,880 um2) | closing, partition |
+| top die | 12,800,000 to 13,500,000 um2 | 5065.44 x 2638.44 um (13,364,860 um2), aspect 0.521 | closing, top |
+| channels, keep-out | <= 20 um, 250 x 250 um | 20.00 um, 250 x 250 um at (3544.08, 1878.66), empty | closing, floorplan check |
+| CI on a clean checkout | about 20 minutes | 15 min 25 s at 53e3158; 19 min 7 s at 6752d25 beside the closing run | `bash .ci/run` |
+
+## Release 1.0
+
+Release 1.0 of both levels rests on the closing `make signoff` run of commit 82f9ca1. It is a
+release of a design that is not signed off: `vcatrx_line` is signed off, and `vcatrx` is open on
+the rows of `signoff/pending`, with these figures and reasons.
+
+| row | figure | reason |
+|---|---|---|
+| `vcatrx:mutants:all` | 25 of 30 caught (83.3%, 85% needed) | after three rounds of tests, survivors 0 and 21 are shown equivalent at the ports by a model, and 10, 12 and 17 only argued |
+| `vcatrx:electrical:port_buffers` | 164 drop ports without a buffer | `tool:` the partitions' timing views do not show their own drop-pin buffers; `make drop-buffers` stands in and passes |
+| `vcatrx:parasitics:*` | 164 drop nets without parasitics | `tool:` each drop net is a coincident port and pin shape on the south edge; LVS passes them and `make drop-buffers` stands in |
+
+`make handoff` (part of `make signoff`) writes the hand-off views of both levels to
+`build/handoff/`, listed with their SHA-256 sums in `build/handoff/MANIFEST.sha256`: GDS (the top
+with the partition merged), LEF abstract, Liberty at the slow, typical and fast corners (each
+written in a session of its own), the final netlist, SPEF at the three corners, and the resolved
+SDC of the functional and shift modes. The integration notes (`doc/integration.rst`) describe
+each view and what it rests on; timing and power figures that involve the SRAMs rest on the
+kit's SRAM Liberty views and are estimates in that sense.
 
 ## Using it
 
