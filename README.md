@@ -25,14 +25,17 @@ One `make -j4 signoff` ran end to end on a clean checkout of commit 82f9ca1 (rec
 `runs/records/closing-run.rst`, 219 minutes). Its verdicts:
 
 - `vcatrx_line`: **SIGNOFF PASS**, every check of the whole run passed.
-- `vcatrx`: **SIGNOFF OPEN** with 28 checks passed; open only on `mutants`, `parasitics` and `electrical`, whose misses are the three rows of `signoff/pending` below. DRC (0 violations, 10,329 s), LVS and the `levels` check pass.
+- `vcatrx`: **SIGNOFF OPEN** with 28 checks passed, open only on `mutants`, `parasitics` and
+  `electrical`, whose misses are the three rows of `signoff/pending` below. DRC (0 violations,
+  10,329 s), LVS and the `levels` check pass.
 - Every own script passed: the rate check, flat timing and port skew, IR sum and current
   density, scan flush, the four-state reset check, the sky130 comparison, the kit checks, the
   drop-port buffers, the reset trees and the placement and floorplan checks.
 
 The design is therefore **not signed off**: the top stays open on the rows below. The RTL is
-frozen at commit 096a086 (STAGE_DEPTH 2). Later commits than 82f9ca1 change documents, records
-and the list of files in the hand-off manifest only.
+frozen at commit 096a086 (STAGE_DEPTH 2). Commits after 82f9ca1 change documents, records, the
+pictures, the wording of two reasons in `signoff/pending` and the list of files in the hand-off
+manifest only.
 
 Open, each in `signoff/pending` with its figure and reason:
 
@@ -44,6 +47,24 @@ Open, each in `signoff/pending` with its figure and reason:
   edge, it finds no buffer and no wire. `make drop-buffers` stands in for both and passes.
 - The static IR drop is judged with the supply ideal at every supply pin of a level, as no
   package or chip grid is known.
+
+Known weaknesses, not mended:
+
+- Repair still adds delay on the net from each reset synchronizer's multiplexer to the root of
+  its tree (3 to 5 buffers), and the port nets into the synchronizers keep 9 to 11 buffers. Both
+  are shared by every pin and pass the reset-tree check.
+- The timing-view scripts of the two levels, and the cluster code of reset trees and tie cells,
+  are near copies of each other.
+- The rate figure reads low when the output holds beats in the window; the workload keeps
+  `m_axis_tready` high there, so it errs toward failing.
+- The mutant tests of the third round place their H4 events in LOAD by latencies that the
+  specification does not give, checked at run time. A loss of multiframe before LOAD would look
+  the same at the ports as one in LOAD. The round also found three points the specification
+  leaves open (an SQ swap that keeps the SQ map valid forces no realignment; whether a preset
+  between MFI1 14 and 15 breaks the pair; how the stop latency relates to the request pipeline).
+- CI no longer places the top; the top's placement and floorplan checks run in `make signoff`.
+- The pictures are scaled down by hand from those of `make layout-pictures`.
+- Global routing estimated the top's line_clk tree at 1.56 ns, where extraction gives 0.676 ns.
 
 ## Targets and results
 
