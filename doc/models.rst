@@ -295,11 +295,12 @@ Testbench case: at STAGE_DEPTH 1, give the four members of one macro
 consecutive SQs (for example members 0, 4, 8 and 12 of partition 0 with SQ 0
 to 3), run at full rate with no backpressure, and check every byte.
 
-Open point
+Load reads
 ~~~~~~~~~~
 
 On entry to LOAD each macro reads 4 STAGE_DEPTH words, which is 8 or 12 at
 depth 2 and 3, more than the 4 pending reads of the refill queue. The
-specification must say whether the load reads pass through the refill queue in
-several rounds or through their own sequencer. The models do not cover LOAD
-timing.
+specification settles this with a load sequencer of its own, outside the
+refill queue (VCATRX specification, Load). The models do not cover LOAD
+timing, and the design runs at STAGE_DEPTH 2, where the pipeline model's
+depth-1 refill timing is covered by the testbench and the rate check instead.
