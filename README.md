@@ -102,7 +102,7 @@ All figures come from the closing run of commit 82f9ca1 unless another run is na
 | partition die | 2,300,000 to 2,400,000 um2 | 1251.36 x 1878.66 um (2,350,880 um2) | closing, partition |
 | top die | 12,800,000 to 13,500,000 um2 | 5065.44 x 2638.44 um (13,364,860 um2), aspect 0.521 | closing, top |
 | channels, keep-out | <= 20 um, 250 x 250 um | 20.00 um, 250 x 250 um at (3544.08, 1878.66), empty | closing, floorplan check |
-| CI on a clean checkout | about 20 minutes | 15 min 25 s at 53e3158; 19 min 7 s at 6752d25 beside the closing run | `bash .ci/run` |
+| CI on a clean checkout | about 20 minutes | 16 min 48 s at 4052ba8, 19 min 7 s at 6752d25 beside the closing run (22 to 28 before the top left CI's placement) | `bash .ci/run` |
 
 ## Release 1.0
 
@@ -133,7 +133,7 @@ sky130A kits under `$PDK_ROOT`. Every result goes to `build/`.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` on a clean checkout |
+| `bash .ci/run` | the test command: `make ci` on a clean checkout (17 minutes at 4052ba8) |
 | `make ci` | function checks of both levels with coverage and mutants, synthesis, placement of the partition with its placement and floorplan checks and equivalence, and early sign-off of the placed partition and the synthesized top |
 | `make -j4 signoff` | everything from a clean checkout: synthesis, layout of both levels to GDS, the hand-off views, then both whole sign-off runs, the rate check and every own check side by side, each into `build/signoff/steps/` |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both levels in `build/handoff/` |
