@@ -302,5 +302,6 @@ On entry to LOAD each macro reads 4 STAGE_DEPTH words, which is 8 or 12 at
 depth 2 and 3, more than the 4 pending reads of the refill queue. The
 specification settles this with a load sequencer of its own, outside the
 refill queue (VCATRX specification, Load). The models do not cover LOAD
-timing, and the design runs at STAGE_DEPTH 2, where the pipeline model's
-depth-1 refill timing is covered by the testbench and the rate check instead.
+timing. The pipeline model follows STAGE_DEPTH 1 only, and the refill timing
+at STAGE_DEPTH 2, at which the design runs, is checked by the testbench and the
+rate check alone.

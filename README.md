@@ -86,7 +86,7 @@ All figures come from the closing run of commit 82f9ca1 unless another run is na
 | DC current density | <= the technology LEF's | worst 0.098 of its limit (Metal1 of the partition) | closing, `make current-density` |
 | power, bench activity | | partition 20.38 mW; top 104.9 mW with the four partitions | closing |
 | rate into the destuffer, backlogged | 12 bytes a cycle | 12.000000 at STAGE_DEPTH 1, 2 and 3 | closing, `scripts/rate_check.sh` |
-| request to destuffer input | <= 6 cycles | 5 cycles, held by an RTL assertion | bench, every run |
+| request to destuffer input | <= 6 cycles | 5 cycles, held by an RTL assertion | closing, bench (every run) |
 | bench run time | < 40 s | 38.5 s of simulation for seven runs, beside other steps | closing, partition |
 | coverage, lines and branches | >= 90% | 100% and 99.1% (partition); 99.0% and 98.4% (top) | closing |
 | mutants, all and control (top) | >= 85% and 70% | 83.3% (25 of 30) and 80% (16 of 20) | closing, top |
