@@ -16,6 +16,9 @@ all: test
 -include flow/flow.mk
 -include scripts/scripts.mk
 -include scripts/sky130_compare/compare.mk
+-include eco/octets_good/paths.mk
+-include $(filter-out eco/octets_good/paths.mk,$(sort $(wildcard eco/octets_good/*.mk)))
+-include tools/eco.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,188 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/../top/settings.tcl
+source $flow_dir/settings.tcl
+source $flow_dir/netlist.tcl
+set corners {slow_1p08V_125C}
+source $flow_dir/../top/libraries.tcl
+
+read_db $::env(STAGE_INPUT)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc is_new {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  return [expr {[string match $::cell_prefix* $name] || [string match u_octet_count.* $name]}]
+}
+proc is_filler {inst} {
+  return [expr {[[$inst getMaster] getName] in $::fill_cells}]
+}
+
+set new_insts {}
+set released {}
+foreach inst [$block getInsts] {
+  if {[is_new $inst]} {
+    lappend new_insts $inst
+  } else {
+    lappend released $inst
+  }
+}
+set new_area 0.0
+foreach inst $new_insts {
+  set master [$inst getMaster]
+  set new_area [expr {$new_area + double([$master getWidth]) * [$master getHeight]}]
+}
+puts "place: [llength $new_insts] new cells, [format %.1f [expr {$new_area / $dbu / $dbu}]] um2"
+
+# Wanted places: each new cell moves to the mean of what it connects to, where a released net
+# pulls by its driver, or by its loads when a new cell drives it.
+set attractors [dict create]
+foreach inst $new_insts {
+  set fixed {}
+  set movable {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set new_driver [expr {[net_driver $net] ne "NULL" && [is_new [[net_driver $net] getInst]]}]
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} {
+        continue
+      }
+      if {[is_new $other_inst]} {
+        lappend movable $other_inst
+      } elseif {[$other isOutputSignal] || $new_driver} {
+        lappend fixed [inst_center $other_inst]
+      }
+    }
+  }
+  dict set attractors $inst [list $fixed $movable]
+}
+set anchor {0.0 0.0}
+set count 0
+dict for {inst pair} $attractors {
+  foreach point [lindex $pair 0] {
+    set anchor [list [expr {[lindex $anchor 0] + [lindex $point 0]}] [expr {[lindex $anchor 1] + [lindex $point 1]}]]
+    incr count
+  }
+}
+set anchor [lmap value $anchor { expr {$value / $count} }]
+set wanted [dict create]
+foreach inst $new_insts {
+  dict set wanted $inst $anchor
+}
+for {set round 0} {$round < 200} {incr round} {
+  foreach inst $new_insts {
+    lassign [dict get $attractors $inst] fixed movable
+    set points $fixed
+    foreach other $movable {
+      lappend points [dict get $wanted $other]
+    }
+    if {[llength $points] == 0} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+    dict set wanted $inst [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  }
+}
+
+# Filler nearest the wanted places is taken out until the free area is enough. Fillers are
+# bucketed on a grid so that each one looks only at the wanted places near it.
+set bucket [expr {20.0 * $dbu}]
+set reach 4
+set buckets [dict create]
+dict for {inst point} $wanted {
+  dict lappend buckets "[expr {int([lindex $point 0] / $bucket)}] [expr {int([lindex $point 1] / $bucket)}]" $point
+}
+set candidates {}
+foreach inst $released {
+  if {![is_filler $inst]} {
+    continue
+  }
+  lassign [inst_center $inst] x y
+  set column [expr {int($x / $bucket)}]
+  set row [expr {int($y / $bucket)}]
+  set nearest {}
+  for {set i [expr {$column - $reach}]} {$i <= $column + $reach} {incr i} {
+    for {set j [expr {$row - $reach}]} {$j <= $row + $reach} {incr j} {
+      if {![dict exists $buckets "$i $j"]} {
+        continue
+      }
+      foreach point [dict get $buckets "$i $j"] {
+        set far [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        if {$nearest eq "" || $far < $nearest} {
+          set nearest $far
+        }
+      }
+    }
+  }
+  if {$nearest ne ""} {
+    lappend candidates [list $nearest $inst]
+  }
+}
+set freed 0.0
+set removed 0
+set radius 0.0
+foreach candidate [lsort -real -index 0 $candidates] {
+  if {$freed >= $free_area_ratio * $new_area} {
+    break
+  }
+  lassign $candidate radius inst
+  set master [$inst getMaster]
+  set freed [expr {$freed + double([$master getWidth]) * [$master getHeight]}]
+  odb::dbInst_destroy $inst
+  incr removed
+}
+if {$freed < $free_area_ratio * $new_area} {
+  error "only [format %.1f [expr {$freed / $dbu / $dbu}]] um2 of filler near the wanted places"
+}
+puts "place: $removed fillers removed, [format %.1f [expr {$freed / $dbu / $dbu}]] um2, within [format %.1f [expr {$radius / $dbu}]] um of a wanted place"
+
+# Only the new cells may move: every other cell is locked while they are legalized.
+set before [dict create]
+foreach inst [$block getInsts] {
+  if {[is_new $inst]} {
+    continue
+  }
+  dict set before $inst [list [$inst getPlacementStatus] [$inst getLocation] [$inst getOrient]]
+  $inst setPlacementStatus LOCKED
+}
+foreach inst $new_insts {
+  lassign [dict get $wanted $inst] x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+dict for {inst state} $before {
+  $inst setPlacementStatus [lindex $state 0]
+}
+
+set moved 0
+dict for {inst state} $before {
+  if {[$inst getLocation] ne [lindex $state 1] || [$inst getOrient] ne [lindex $state 2]} {
+    puts "place: released cell [$inst getName] moved"
+    incr moved
+  }
+}
+if {$moved > 0} {
+  error "$moved released cells moved"
+}
+set shifts {}
+foreach inst $new_insts {
+  lappend shifts [expr {[distance [inst_center $inst] [dict get $wanted $inst]] / $dbu}]
+}
+set shifts [lsort -real $shifts]
+puts "place: new cells [format %.1f [lindex $shifts end]] um from their wanted places at most, median [format %.1f [lindex $shifts [expr {[llength $shifts] / 2}]]] um"
+
+filler_placement -prefix $fill_prefix $fill_cells
+global_connect
+check_placement
+
+write_db $::env(STAGE_OUTPUT).odb
