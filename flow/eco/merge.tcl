@@ -273,29 +273,34 @@ proc hang_leaves {kind root pins pin {branch 0}} {
   for {set index 0} {$index < [llength $pins]} {incr index $::max_fanout} {
     lappend groups [lrange $pins $index [expr {$index + $::max_fanout - 1}]]
   }
-  if {[llength $groups] > $::max_fanout} {
-    error "$kind: [llength $groups] leaves are more than one branch takes"
-  }
   set dbu [$::block getDbUnitsPerMicron]
+  set slots [branch_slots $root [expr {$branch ? 2 : 1}] $pin]
+
+  # Only nets at the depth of the nearest one are taken, so that every new leaf sits as deep as
+  # the leaves beside it.
+  set depth [lindex $slots 0 3]
+  set slots [lmap slot $slots { expr {[lindex $slot 3] == $depth ? $slot : [continue]} }]
   if {$branch} {
-    set slots [branch_slots $root 2 $pin]
-    lassign [take_slot $kind [llength $groups]] far net spare depth
-    set branch_master [sink_master $net $pin 1]
-    set leaf_master ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] eq $branch_master} {
-        set leaf_master [sink_master [repeater_output [$iterm getInst]] $pin]
-        break
+    set leaf_slots {}
+    for {set index 0} {$index < [llength $groups]} {incr index $::max_fanout} {
+      lassign [take_slot $kind [llength $groups]] far net spare depth
+      set branch_master [sink_master $net $pin 1]
+      set leaf_master ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] eq $branch_master} {
+          set leaf_master [sink_master [repeater_output [$iterm getInst]] $pin]
+          break
+        }
       }
+      if {$branch_master eq "" || $leaf_master eq ""} {
+        error "$kind: [$net getName] leads to no $pin pin through two repeaters"
+      }
+      set number [expr {$index / $::max_fanout}]
+      set branch_net [add_repeater ${kind}_branch_$number $branch_master $net {}]
+      puts "merge: $kind branch $number ([$branch_master getName]) on [$net getName], depth $depth, [format %.1f [expr {$far / $dbu}]] um from the anchor"
+      lappend leaf_slots [list 0 $branch_net $::max_fanout [expr {$depth + 1}]]
     }
-    if {$branch_master eq "" || $leaf_master eq ""} {
-      error "$kind: [$net getName] leads to no $pin pin through two repeaters"
-    }
-    set branch_net [add_repeater ${kind}_branch $branch_master $net {}]
-    puts "merge: $kind branch ([$branch_master getName]) on [$net getName], depth $depth, [format %.1f [expr {$far / $dbu}]] um from the anchor"
-    set slots [list [list 0 $branch_net $::max_fanout [expr {$depth + 1}]]]
-  } else {
-    set slots [branch_slots $root 1 $pin]
+    set slots $leaf_slots
   }
   set number 0
   foreach group $groups {
