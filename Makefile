@@ -79,15 +79,15 @@ placement-check-top: $(BUILD)/pnr/vcatrx/3_gplace.odb
 # every level from a clean checkout to GDS and the hand-off views, then the sign-off of each
 # level, the rate check and the project's own checks; every step runs, side by side under make -j,
 # each into its own log, and the target fails if any of them failed
-SIGNOFF_STEPS := signoff-line signoff-top rate-check flat-timing ir scan-flush reset-check sky130-compare \
-  kits drop-buffers reset-tree floorplan
+SIGNOFF_STEPS := signoff-line signoff-top signoff-eco rate-check flat-timing ir scan-flush reset-check sky130-compare \
+  kits drop-buffers reset-tree floorplan $(ECO_SIGNOFF_STEPS)
 STEP_DIR := $(BUILD)/signoff/steps
 step_targets_flat-timing := flat-timing port-skew
 step_targets_ir := ir-sum current-density
 step_targets_kits := synth-kits layout-kits
 step_targets_floorplan := placement-check-line placement-check-top floorplan-check floorplan-check-routed
 
-.PHONY: signoff signoff-build signoff-steps signoff-line signoff-top rate-check $(addprefix step-,$(SIGNOFF_STEPS))
+.PHONY: signoff signoff-build signoff-steps signoff-line signoff-top signoff-eco rate-check $(addprefix step-,$(SIGNOFF_STEPS))
 
 signoff:
 	@rm -rf $(STEP_DIR)
@@ -101,15 +101,18 @@ signoff:
 	  printf '%-16s %s\n' $$step "$$verdict"; \
 	  case "$$verdict" in pass) ;; *) status=1 ;; esac; \
 	done; \
-	grep -h '^SIGNOFF ' $(STEP_DIR)/signoff-line.log $(STEP_DIR)/signoff-top.log; \
+	grep -H '^SIGNOFF ' $(STEP_DIR)/signoff-line.log $(STEP_DIR)/signoff-top.log $(STEP_DIR)/signoff-eco.log; \
 	exit $$status
 
-signoff-build: synth synth-sky130 route handoff
+# release 1.0, then the release 1.1 ECO on its routed top
+signoff-build: synth synth-sky130 route handoff eco-handoff
 
 signoff-steps: $(addprefix step-,$(SIGNOFF_STEPS))
 
 # The top's levels and power items read the partition's whole run, so that run must end first.
+# The ECO level has the same partition.
 step-signoff-top: step-signoff-line
+step-signoff-eco: step-signoff-line
 
 $(addprefix step-,$(SIGNOFF_STEPS)): step-%:
 	@start=$$(date +%s); \
@@ -125,6 +128,9 @@ signoff-line:
 
 signoff-top:
 	$(SIGNOFF) run signoff/vcatrx.toml --out $(BUILD)/signoff/vcatrx-full
+
+signoff-eco:
+	$(SIGNOFF) run signoff/vcatrx_octets_good.toml --out $(BUILD)/signoff/vcatrx_octets_good-full
 
 rate-check:
 	scripts/rate_check.sh
