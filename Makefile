@@ -52,6 +52,8 @@ ci-function:
 	@mkdir -p $(CI_OUT)
 	$(SIGNOFF) run signoff/vcatrx.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/vcatrx-function
 	$(SIGNOFF) run signoff/vcatrx_line.toml --only lock,design,bench --out $(CI_OUT)/vcatrx_line-function
+	$(MAKE) --no-print-directory eco-sources
+	$(SIGNOFF) run signoff/vcatrx_octets_good.toml --only lock,design,bench --out $(CI_OUT)/vcatrx_octets_good-function
 
 ci-layout: synth place-line placement-check-line floorplan-check-line
 	$(MAKE) eq-line-placed

@@ -269,3 +269,60 @@ Findings during implementation
        bytes, with ``tuser`` = 1. The testbench accepts any such prefix for
        the frame open at a stop.
      - hdlc, caught_up (stall), lom_sq
+
+Findings on the release 1.1 plan
+--------------------------------
+
+Release 1.1 adds ``OCTETS_GOOD`` by a functional ECO on the routed top of
+release 1.0. The plan of that change was reviewed against the released
+interface, the register hub and the output stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - What the design does
+     - Covered by
+   * - E1
+     - The released top places filler before routing, so filler holds nearly
+       every free site of the strip. The first new flop finds no free site,
+       and removing filler would count as a removed cell.
+     - serious
+     - The ECO removes filler only near the places that the new cells want,
+       places them with every released cell locked, and fills the gaps again
+       before routing. Sign-off's frozen placement item leaves filler out of
+       its comparison.
+     - frozen check of the ECO level (placement unchanged, cells_moved 0,
+       cells_removed 0)
+   * - E2
+     - With released nets only gaining loads, a read of 0x0038 still returns
+       0, since the released decode gives 0 for index 14 at the D pins of the
+       hub's read-data register, and the chain's ``scan_out`` buffer still
+       reads the old last flop, so the new flops are on no chain.
+     - serious
+     - Exactly two kinds of released connection change: the 32 D pins of
+       ``u_reg_hub.access_rdata`` take the read data through the new terms,
+       and the input of the ``scan_out[8]`` buffer moves to the last new flop.
+       The new logic meets released register pins found by register name.
+     - testbench on the ECO netlist (gate simulation), scan flush of the ECO
+       level, equivalence with the patched synthesis
+   * - E3
+     - New flops on the output's gated beat-register clock get no edge once
+       the queue empties, so the last packet's bytes are never added while
+       the output stays idle.
+     - minor
+     - New clock leaves hang only on core_clk tree nets reached from the port
+       through buffers and inverters alone, never behind a clock gate, with
+       at most 8 loads a net and at the depth of the leaves beside them.
+     - testbench reads after the output goes idle (RTL and netlists), port
+       skew of the ECO level
+   * - E4
+     - On a 1.0 part 0x0038 reads 0, and a driver would report zero octets
+       after good frames instead of "not supported".
+     - minor
+     - ``ID`` reads 0x5643_0002 in release 1.1.
+     - testbench reads of ``ID`` in every run
+

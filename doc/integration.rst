@@ -57,6 +57,20 @@ builds them too. Nothing under ``build/`` is committed.
        delays hold the clock arrivals they were closed against and the files
        need none of the sources they read.
 
+Release 1.1 views
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 changes the top alone: the octet counter is added by a functional
+ECO on the routed top of release 1.0, and the partition's views stay those of
+release 1.0. ``make eco-handoff`` writes the top's views of release 1.1 to
+``build/eco/octets_good/handoff/vcatrx/`` with their SHA-256 sums in
+``build/eco/octets_good/handoff/MANIFEST.sha256``. They are the views of the
+table above, with the same names, made by the same scripts from the ECO's
+routed database. Ports, pins, the outline and the abstract's pin shapes are
+those of release 1.0, so a floorplan built on the 1.0 abstract takes the 1.1
+abstract unchanged. The only difference seen at the ports is the register map
+(``ID`` and ``OCTETS_GOOD``, see the interface description).
+
 Figures that rest on the SRAM's Liberty views are estimates in the sense of
 the macro's datasheet. This covers every timing figure of a path into or out
 of an SRAM and the partition's power. The SRAM has slow, typical and fast
