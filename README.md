@@ -124,6 +124,22 @@ SDC of the functional and shift modes. The integration notes (`doc/integration.r
 each view and what it rests on; timing and power figures that involve the SRAMs rest on the
 kit's SRAM Liberty views and are estimates in that sense.
 
+## Release 1.1
+
+Release 1.1 adds one register to the top, `OCTETS_GOOD` at 0x0038, which counts the data bytes of
+the packets that `FRAMES_GOOD` counts, and `ID` reads 0x5643_0002. It is made by a functional ECO
+on the routed top of release 1.0, whose RTL, scripts and databases stay as they are; the
+partition does not change. The RTL and testbench changes are patches in `eco/octets_good/`, which
+`make eco-sources` applies to a copy under `build/`. `make eco` synthesizes the patched top as the
+equivalence reference and the added logic alone, then runs the ECO stages of `flow/eco/` on the
+released `build/pnr/vcatrx/final.odb`: the merge at released register pins, placement in filler
+sites freed next to the hub and the output stage with every released cell locked, and incremental
+routing of the touched nets. The ECO level has its own sign-off configuration,
+`signoff/vcatrx_octets_good.toml`, with the locked limits of the top, a `[frozen]` table against
+the released top and goals on the cells added, moved and removed.
+
+Release 1.1 is in progress at this commit: its figures and verdicts are not yet recorded here.
+
 ## Using it
 
 Tools needed: the `signoff` command, which is the project's sign-off, the synthesis, layout,
