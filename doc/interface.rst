@@ -743,8 +743,8 @@ Top registers
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5643_0001
-     -
+     - 0x5643_0002
+     - release 1.1 (release 1.0 reads 0x5643_0001)
    * - 0x0004
      - ``CONTROL``
      - RW
@@ -802,6 +802,12 @@ Top registers
      - RC
      - 0
      - [31:0]
+   * - 0x0038
+     - ``OCTETS_GOOD``
+     - RC
+     - 0
+     - [31:0] bytes of good packets, release 1.1 (unmapped in release 1.0,
+       where it reads 0)
    * - 0x1000 + 0x400 n
      - partition n
      -
@@ -835,6 +841,26 @@ all ones. The ``ALARM`` bits are set as follows:
 
 Every stop also increments ``GROUP_STOPS``. A delay found before RUN returns
 the group to the first alignment step and is not a stop.
+
+Good octet count
+~~~~~~~~~~~~~~~~
+
+``OCTETS_GOOD`` counts the data bytes of the packets that ``FRAMES_GOOD``
+counts, without their FCS, as the output hands them over. A beat is handed
+over in a cycle with ``m_axis_tvalid`` and ``m_axis_tready`` both high, and it
+carries as many bytes as ``m_axis_tkeep`` has bits set. The bytes of a packet
+are added when its last beat (``m_axis_tlast`` = 1) is handed over with
+``m_axis_tuser`` = 0. A packet that ends with ``m_axis_tuser`` = 1 adds
+nothing, whether it ends by an FCS error, an abort, an oversize cut or a group
+stop, and neither does a packet cut by a core reset.
+
+The count is pipelined behind the port. A packet whose last beat is handed over
+in core_clk cycle *t* is included in every read performed in cycle *t* + 3 or
+later. A clearing write and an increment in the same cycle behave as in the
+frame counters, where the count takes that cycle's increment and not 0. The
+packet's bytes are the increment of cycle *t* + 2, so a clearing write
+performed in that cycle leaves exactly those bytes, and a later write clears
+them. ``core_rst_n`` clears the count.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~

@@ -435,6 +435,13 @@ exactly.
      - 5,674
      -
 
+Release 1.1 adds the unit ``octet_count`` at the top by a functional ECO on
+the released layout, and the figures above are those of release 1.0. The unit
+holds 71 flops: a first stage of 7 (the beat's byte count and two end flags),
+a packet byte accumulator of 16, a registered increment of 16 and the count of
+32, with one adder for the accumulator and one for the count. Its cells are
+not part of the tables.
+
 The partition is large because most of its state is kept for each of its 16
 members, and each lane unit reaches any of the four members of its slice
 through wide selects. The library's flops have no enable, so each bank of
@@ -484,6 +491,10 @@ Units
    * - ``axis_output``
      - core_clk
      - record queue, beat register, skid buffer and output register
+   * - ``octet_count``
+     - core_clk
+     - bytes of good packets at the output port for ``OCTETS_GOOD``, from
+       release 1.1
 
 Group control
 ~~~~~~~~~~~~~
@@ -698,6 +709,20 @@ frame with an error, so no byte is lost without a count.
 The frame counts leave the packer as pulses, one word can add several counts
 to one counter in one cycle, and ``reg_hub`` registers them once before its
 adders because they arrive late in the cycle.
+
+The octet count of release 1.1 is taken from the output port itself and not
+from the packer, because a packet's bytes are only final once its last beat
+has moved. ``octet_count`` registers each handshake first (the byte count of
+the beat, 0 without a transfer, and whether it ended a packet with and
+without ``m_axis_tuser``). The second stage adds the beat to a 16-bit packet
+accumulator, which a last beat clears, and at a good end registers the
+packet's total as a 16-bit increment, which is 0 in every other cycle. The
+third stage adds the increment to the count. The increment is registered
+before the count's adder, as in the frame counters of ``reg_hub``, so that
+the accumulator's adder and the count's adder are not chained in one cycle.
+``reg_hub`` reads the count at index 14 and decodes the clearing write, which
+``octet_count`` applies like the other counters. The unit is instantiated as
+``u_octet_count`` at the top, on ``core_clk`` and the hub's reset.
 
 Clocks and resets
 -----------------
@@ -1250,8 +1275,9 @@ out, are described in Protocol models. The runs are named with
        complete MFI2
    * - core_reset
      - ``core_rst_n`` during a register write (the write acts after the
-       reset), an access in the first cycle after a core reset, and
-       ``MEMBER_STATUS`` of all 64 members once the restarted group delivers
+       reset), a second core reset while the restarted group delivers with a
+       read of ``OCTETS_GOOD`` in the first cycle after it (release 1.1), and
+       ``MEMBER_STATUS`` of all 64 members once the group delivers again
    * - lom_sq
      - one member falls silent in the middle of a packet (overrun stop, then
        loss of multiframe), relocks with another member's SQ, then an SQ of
@@ -1267,12 +1293,35 @@ out, are described in Protocol models. The runs are named with
      - dense escapes across word and member boundaries, FCS errors, aborts,
        runts, empty frames and oversize frames at ``MAX_FRAME`` 200, then
        back-to-back short frames at line rate, then ``MAX_FRAME`` 2 with
-       frames of 5 to 10 bytes that are delivered or cut inside one word
+       frames of 5 to 10 bytes that are delivered or cut inside one word.
+       From release 1.1, ``OCTETS_GOOD`` is read after the frames in error
+       and the stalls inside packets, cleared and read back repeatedly among
+       the short frames, and read once the output is idle
    * - reset_edges
      - a ``line_rst_n`` two line cycles after partition 2's ``drop_c1``,
        released two cycles before partition 1's, with both partitions'
        members preset after it. Neither ``drop_c1`` may start a frame, so
        every preset member must still read unlocked after its next H4
+
+From release 1.1 the testbench also keeps its own count of the good bytes
+handed over at the port in every core cycle, and compares each read of
+``OCTETS_GOOD`` with it, delayed as Good octet count in the interface
+description gives. The port only shows that ``reg_hub`` performs an access
+between the rise of ``reg_req`` and the rise of ``reg_ack``. A read in traffic
+must therefore give the count for some access cycle inside its window,
+measured from the last clearing write at some cycle inside that write's window
+or from the last core reset. A read with the output idle must equal the good
+bytes of the scoreboard exactly. These checks use the ports alone and run on
+the netlists as well.
+
+A clearing write that drops the increment of its own cycle reads at the port
+like a correct write one cycle later. The hdlc run is therefore also run on the
+RTL with ``tb/vcatrx_tb_hub_probe.sv``, which binds a probe into ``reg_hub``
+that gives the exact cycle of every access to ``OCTETS_GOOD``. With the probe
+each access window is that one cycle, and at least one of the clearing writes
+in traffic must meet an increment and keep it. The file is not part of the
+testbench that the sign-off runs, and without it the hdlc run states that the
+clearing writes were checked from the port only.
 
 The rate check runs the workload at ``STAGE_DEPTH`` 1, 2 and 3, with
 ``VCATRX_STAGE_DEPTH`` defined to each value, and holds each to 12 bytes per

@@ -1,5 +1,5 @@
 diff --git a/tb/vcatrx_tb.sv b/tb/vcatrx_tb.sv
-index 8fb6478..d5776b6 100644
+index 8fb6478..042fca3 100644
 --- a/tb/vcatrx_tb.sv
 +++ b/tb/vcatrx_tb.sv
 @@ -131,6 +131,7 @@ module vcatrx_tb;
@@ -50,26 +50,29 @@ index 8fb6478..d5776b6 100644
          if (bus.reg_req !== 1'b1) fail("reg_ack rose without a request");
        end
        if (bus.reg_ack === 1'b1 && ack_previous && bus.reg_rdata !== rdata_previous) fail("reg_rdata changed while reg_ack was high");
-@@ -215,6 +227,9 @@ module vcatrx_tb;
+@@ -215,6 +227,12 @@ module vcatrx_tb;
      test.run(test_name);
      #1000;
      errors += test.errors + (test.board == null ? 0 : test.board.errors);
-+    if (test.octets_reads != 0)
-+      $display("OCTETS_GOOD: %0d reads checked, %0d in traffic, access cycles %s", test.octets_reads, test.octets_busy_reads,
-+               hub_probe ? "from the hub probe" : "bounded by reg_req and reg_ack");
++    if (test.octets_reads != 0 && hub_probe)
++      $display("OCTETS_GOOD: %0d reads checked, %0d in traffic, access cycles from the hub probe", test.octets_reads,
++               test.octets_busy_reads);
++    else if (test.octets_reads != 0)
++      $display("OCTETS_GOOD: %0d reads checked, %0d in traffic, access cycles bounded by reg_req and reg_ack", test.octets_reads,
++               test.octets_busy_reads);
      $display("run %s: %0d frames checked, %0d closed early, %0d beats, %0.1f us", test_name,
               test.board == null ? 0 : test.board.frames, test.board == null ? 0 : test.board.truncated, beats,
               $realtime / 1000.0);
 diff --git a/tb/vcatrx_tb_hub_probe.sv b/tb/vcatrx_tb_hub_probe.sv
 new file mode 100644
-index 0000000..246fd2b
+index 0000000..c8bab82
 --- /dev/null
 +++ b/tb/vcatrx_tb_hub_probe.sv
-@@ -0,0 +1,31 @@
+@@ -0,0 +1,32 @@
 +`timescale 1ns/1ps
 +
-+// The hub performs an access in the cycle after access_valid. Only the RTL has a reg_hub, so this
-+// file is compiled into the RTL runs of the strict OCTETS_GOOD clear check and nowhere else.
++// Only the RTL has a reg_hub, so this file is compiled for the strict OCTETS_GOOD clear check on
++// the RTL and is not part of the testbench that runs on the netlists.
 +module vcatrx_tb_hub_probe (
 +  input logic        clk,
 +  input logic        access_valid,
@@ -82,6 +85,7 @@ index 0000000..246fd2b
 +
 +  initial hub_probe = 1;
 +
++  // the hub performs an access in the cycle after access_valid
 +  always @(posedge clk) begin
 +    if (access_valid === 1'b1 && access_addr[15:2] == 14'h000E) begin
 +      hub_access_cycles.push_back(cycle + 1);
