@@ -10,11 +10,12 @@ IR_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 IR_CELL_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 IR_SRAM_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef
 IR_LINE_LEF ?= $(IR_LINE_LAYOUT)/vcatrx_line.lef
+IR_TOP_CONFIG ?= signoff/vcatrx.toml
 
 IR_LINE_INPUTS = $(IR_LINE_LAYOUT)/final.def signoff/vcatrx_line.toml signoff/vcatrx_line.limits.toml \
   designs/vcatrx_line.json constraints/vcatrx_line_func.sdc $(wildcard tb/*.sv)
 IR_TOP_INPUTS = $(IR_TOP_LAYOUT)/final.def $(IR_LINE_LEF) $(wildcard $(IR_LINE_LAYOUT)/vcatrx_line_*.lib) \
-  signoff/vcatrx.toml signoff/vcatrx.limits.toml designs/vcatrx.json constraints/vcatrx_func.sdc $(wildcard tb/*.sv)
+  $(IR_TOP_CONFIG) signoff/vcatrx.limits.toml designs/vcatrx.json constraints/vcatrx_func.sdc $(wildcard tb/*.sv)
 
 .PHONY: ir-runs ir-sum current-density ir-force
 
@@ -59,7 +60,7 @@ $(IR_DIR)/vcatrx_line/report.json: $(IR_DIR)/vcatrx_line.sum
 # and would count each partition at zero. Its power is passed on explicitly.
 $(IR_DIR)/vcatrx.toml: $(IR_DIR)/vcatrx_line/report.json
 	@python3 -c 'import json, sys; power = json.load(open(sys.argv[1]))["figures"]["power_mw"]; \
-	  print(f"include = \"signoff/vcatrx.toml\"\n\n[power]\nmacro_mw.vcatrx_line = {power:.4f}")' $< > $@.new \
+	  print(f"include = \"$(IR_TOP_CONFIG)\"\n\n[power]\nmacro_mw.vcatrx_line = {power:.4f}")' $< > $@.new \
 	  || { rm -f $@.new; echo "FAIL ir: $< gives no power of the partition"; exit 1; }
 	@mv -f $@.new $@
 	@cat $@

@@ -265,14 +265,28 @@ proc take_slot {kind count} {
   return [lindex $slots 0]
 }
 
+# Splits a list into the fewest groups of at most max_fanout, of sizes that differ by one at most,
+# so that no new leaf or branch drives a single load.
+proc even_groups {items} {
+  set count [expr {([llength $items] + $::max_fanout - 1) / $::max_fanout}]
+  set groups {}
+  set start 0
+  for {set index 0} {$index < $count} {incr index} {
+    set size [expr {([llength $items] - $start) / ($count - $index)}]
+    if {([llength $items] - $start) % ($count - $index) != 0} {
+      incr size
+    }
+    lappend groups [lrange $items $start [expr {$start + $size - 1}]]
+    incr start $size
+  }
+  return $groups
+}
+
 # Groups of up to max_fanout pins hang on new leaves, each a copy of a leaf beside it, so that an
 # inverting tree keeps its polarity. Where the nets above the leaves have no room, one new branch
 # copied from the tree's own takes the leaves, on the nearest net that drives branches alone.
 proc hang_leaves {kind root pins pin {branch 0}} {
-  set groups {}
-  for {set index 0} {$index < [llength $pins]} {incr index $::max_fanout} {
-    lappend groups [lrange $pins $index [expr {$index + $::max_fanout - 1}]]
-  }
+  set groups [even_groups $pins]
   set dbu [$::block getDbUnitsPerMicron]
   set slots [branch_slots $root [expr {$branch ? 2 : 1}] $pin]
 
@@ -282,7 +296,8 @@ proc hang_leaves {kind root pins pin {branch 0}} {
   set slots [lmap slot $slots { expr {[lindex $slot 3] == $depth ? $slot : [continue]} }]
   if {$branch} {
     set leaf_slots {}
-    for {set index 0} {$index < [llength $groups]} {incr index $::max_fanout} {
+    set branches [llength [even_groups $groups]]
+    for {set number 0} {$number < $branches} {incr number} {
       lassign [take_slot $kind [llength $groups]] far net spare depth
       set branch_master [sink_master $net $pin 1]
       set leaf_master ""
@@ -295,10 +310,9 @@ proc hang_leaves {kind root pins pin {branch 0}} {
       if {$branch_master eq "" || $leaf_master eq ""} {
         error "$kind: [$net getName] leads to no $pin pin through two repeaters"
       }
-      set number [expr {$index / $::max_fanout}]
       set branch_net [add_repeater ${kind}_branch_$number $branch_master $net {}]
       puts "merge: $kind branch $number ([$branch_master getName]) on [$net getName], depth $depth, [format %.1f [expr {$far / $dbu}]] um from the anchor"
-      lappend leaf_slots [list 0 $branch_net $::max_fanout [expr {$depth + 1}]]
+      lappend leaf_slots [list 0 $branch_net [llength [lindex [even_groups $groups] $number]] [expr {$depth + 1}]]
     }
     set slots $leaf_slots
   }
