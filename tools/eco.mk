@@ -89,3 +89,26 @@ eco-handoff: eco $(ECO_HANDOFF_SDCS)
 	  done
 	cd $(ECO_HANDOFF) && find vcatrx -type f ! -name '*.log' ! -name '*.sum' | sort | xargs sha256sum > MANIFEST.sha256
 	@cat $(ECO_HANDOFF)/MANIFEST.sha256
+
+# The ECO's routed netlist against the patched RTL, in functional mode. The netlist keeps the
+# released synthesis's structure outside the new logic, so that run's stages are the hints.
+# scan_out is taken off the reference and off a copy of the netlist, as in eq-line-placed.
+ECO_RTL = $(foreach level,common ihp line top,$(sort $(wildcard $(ECO_SRC)/rtl/$(level)/*.sv)))
+
+.PHONY: eq-eco
+eq-eco: eco-sources
+	@set -e; \
+	test -s $(ECO_PNR)/final.v || { echo "FAIL eq-eco: $(ECO_PNR)/final.v is missing"; exit 1; }; \
+	here=$$(realpath $(EQ) 2>/dev/null || { mkdir -p $(EQ); realpath $(EQ); })/vcatrx_octets_good; \
+	rm -rf $$here; mkdir -p $$here/in; \
+	perl -0pe 's/,\s*scan_out\s*\);/);/; s/\boutput\s+\[9:0\]\s+scan_out;/wire [9:0] scan_out;/' \
+	  $(ECO_PNR)/final.v > $$here/in/final.v; \
+	$(GATESYN) ref --top vcatrx --blackbox vcatrx_line --remove-port scan_out \
+	  --lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib \
+	  -o $$here/in/reference_noscan.v $(ECO_RTL) > $$here/reference.log 2>&1; \
+	cp -r $(SYNTH)/vcatrx/stages $$here/in/; \
+	sed "s|@PDK_ROOT@|$(PDK_ROOT)|g" tools/eqcheck/vcatrx_octets_good.yaml > $$here/job.yaml; \
+	cd $$here; \
+	if $(EQCHECK) --config job.yaml > run.log 2>&1; then grep 'Verdict' run.log; else \
+	    code=$$?; grep 'Verdict' run.log || tail -5 run.log; echo "eqcheck vcatrx_octets_good: exit $$code"; exit 1; fi
