@@ -82,7 +82,7 @@ placement-check-top: $(BUILD)/pnr/vcatrx/3_gplace.odb
 # level, the rate check and the project's own checks; every step runs, side by side under make -j,
 # each into its own log, and the target fails if any of them failed
 SIGNOFF_STEPS := signoff-line signoff-top signoff-eco rate-check flat-timing ir scan-flush reset-check sky130-compare \
-  kits drop-buffers reset-tree floorplan $(ECO_SIGNOFF_STEPS)
+  kits drop-buffers reset-tree floorplan eq-eco $(ECO_SIGNOFF_STEPS)
 STEP_DIR := $(BUILD)/signoff/steps
 step_targets_flat-timing := flat-timing port-skew
 step_targets_ir := ir-sum current-density
