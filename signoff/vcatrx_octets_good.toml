@@ -2,6 +2,11 @@ include = "signoff/vcatrx.limits.toml"
 # release 1.1: the octet count added by a functional ECO on the released top
 design = "eco/octets_good/vcatrx.json"
 
+# The released netlist keeps release 1.0's synthesis of the FCS check, which the patched synthesis
+# builds anew, and the equivalence of the two XOR trees needs more time than the default gives:
+# 67 registers were undecided at the default, 4 at patience 8 and 32 alike.
+patience = 8
+
 [vars]
 layout = "build/eco/octets_good/pnr"
 released = "build/pnr/vcatrx"
