@@ -162,6 +162,9 @@ sky130A kits under `$PDK_ROOT`. Every result goes to `build/`.
 | `make ir-sum`, `make current-density` | the static IR drop of both levels added per rail, and DC current density of both grids |
 | `make sky130-compare` | the workload on the RTL, the IHP and the sky130 netlists, packets compared byte for byte |
 | `make drop-buffers`, `make layout-kits`, `make floorplan-check-routed` | the drop ports' buffers, the kit of the routed netlists, and the floorplan and scan targets of the routed levels |
+| `make eco-sources`, `make eco-bench`, `make eco-bench-probe` | release 1.1: the patched copy of the sources, its seven bench runs, and the hdlc run with the hub probe that times clearing writes exactly |
+| `make eco`, `make eco-handoff` | release 1.1: the patched synthesis, the ECO stages on the released top to GDS and views, and the views in `build/eco/octets_good/handoff/` |
+| `make eco-checks`, `make eq-eco`, `make eco-picture` | release 1.1: every own check on the ECO level, the routed ECO netlist proved against the patched RTL, and the picture of the added cells |
 
 ## Layout of the repository
 
@@ -171,9 +174,10 @@ sky130A kits under `$PDK_ROOT`. Every result goes to `build/`.
 | `tb/` | the self-checking testbench and its reference model |
 | `model/` | Murphi models of the alignment protocol and the request pipeline |
 | `constraints/` | SDC of both levels, functional and scan shift modes |
-| `flow/` | layout stages of both levels |
+| `flow/` | layout stages of both levels, and the ECO stages of release 1.1 (`flow/eco/`) |
 | `tools/` | everything that names the flow's tools: make rules, the synthesis scripts, equivalence jobs, versions (`tools/README.rst`) |
 | `designs/`, `signoff/` | sign-off configuration of each level, locked limits, open items |
+| `eco/` | release 1.1: the RTL and testbench patches, the logic that the ECO adds, and the make rules of the patched copy and of the own checks on the ECO level |
 | `scripts/` | the project's own checks and the layout picture |
 | `doc/` | specification, interface, integration notes, port record, design review, models |
 | `runs/` | the table of runs and a record of each run that decided something |
