@@ -356,3 +356,26 @@ failing test, named in its record.
      - 0 router, 0 deck, LVS clean
      - die 13,364,860 um2, 104.9 mW
      - ``closing-run``
+   * - release 1.1 ECO, first route
+     - before c9cd5ac, with a two-stage counter never committed
+     - ECO top
+     - ECO to final stage
+     - -1.194
+     - -10.827
+     - +0.093
+     - incremental
+     - 0 router
+     - 483 cells added
+     - ``eco-octets-good``
+   * - release 1.1 ECO, registered increment
+     - c3c8996
+     - ECO top
+     - sign-off record run
+     - +0.215
+     - 0
+     - +0.093
+     - incremental
+     - 0 router
+     - 510 cells added, 0 moved, 0 removed, 105.34 mW
+     - ``eco-octets-good``
+
