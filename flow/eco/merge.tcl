@@ -211,9 +211,12 @@ proc branch_slots {root level pin} {
   return [lsort -real -index 0 $slots]
 }
 
-# the master of a repeater on the net whose output reaches the sink pin through the given number
-# of further repeaters, so that a copy of it keeps the polarity at that pin
+# The master of a repeater on the net whose output reaches the sink pin through the given number
+# of further repeaters, so that a copy of it keeps the polarity at that pin. Of those with the
+# same function as the first found, the one of the largest drive is taken, since a new leaf's
+# flops are spread wider than its neighbours'.
 proc sink_master {net pin {below 0}} {
+  set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || ![is_repeater [$iterm getInst]]} {
       continue
@@ -221,17 +224,31 @@ proc sink_master {net pin {below 0}} {
     set output [repeater_output [$iterm getInst]]
     if {$below > 0} {
       if {[sink_master $output $pin [expr {$below - 1}]] ne ""} {
-        return [[$iterm getInst] getMaster]
+        lappend found [[$iterm getInst] getMaster]
       }
       continue
     }
     foreach load [$output getITerms] {
       if {[$load isInputSignal] && [[$load getMTerm] getName] eq $pin} {
-        return [[$iterm getInst] getMaster]
+        lappend found [[$iterm getInst] getMaster]
+        break
       }
     }
   }
-  return ""
+  if {[llength $found] == 0} {
+    return ""
+  }
+  set function [regsub {_[0-9]+$} [[lindex $found 0] getName] {}]
+  set best ""
+  foreach master $found {
+    if {[regsub {_[0-9]+$} [$master getName] {}] ne $function} {
+      continue
+    }
+    if {$best eq "" || [$master getWidth] > [$best getWidth]} {
+      set best $master
+    }
+  }
+  return $best
 }
 
 # The reset trees are dont_touch, so that repair leaves them alone. A new repeater joins such a

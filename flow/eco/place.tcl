@@ -160,6 +160,72 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 detailed_placement
+
+# The merge grouped the flops on their clock, reset and scan-enable leaves by name. Once the flops
+# are placed, each kind is grouped again by place, by cutting the set in two along its longer side
+# until there is one group for each leaf, and each leaf is legalized again at the centre of its
+# group, so that no leaf drives flops spread over the whole ECO.
+proc cut_groups {pins count} {
+  if {$count <= 1} {
+    return [list $pins]
+  }
+  set xs [lmap iterm $pins { lindex [iterm_point $iterm] 0 }]
+  set ys [lmap iterm $pins { lindex [iterm_point $iterm] 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index 1 [lmap iterm $pins { list $iterm [lindex [iterm_point $iterm] $axis] }]]
+  set first [expr {$count / 2}]
+  set size [expr {int(round(double([llength $pins]) * $first / $count))}]
+  set lower [lmap pair [lrange $sorted 0 [expr {$size - 1}]] { lindex $pair 0 }]
+  set upper [lmap pair [lrange $sorted $size end] { lindex $pair 0 }]
+  return [concat [cut_groups $lower $first] [cut_groups $upper [expr {$count - $first}]]]
+}
+
+set leaves {}
+foreach kind {clock reset scan_enable} {
+  set kind_leaves [lsort -dictionary [lmap inst $new_insts {
+    expr {[string match "$cell_prefix${kind}_leaf_*" [$inst getName]] ? $inst : [continue]}
+  }]]
+  set pins {}
+  foreach leaf $kind_leaves {
+    foreach iterm [[repeater_output $leaf] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  set held [dict create]
+  foreach leaf $kind_leaves {
+    set net [repeater_output $leaf]
+    dict set held $net [$net isDoNotTouch]
+    $net setDoNotTouch 0
+  }
+  foreach leaf $kind_leaves group [cut_groups $pins [llength $kind_leaves]] {
+    set net [repeater_output $leaf]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set points [lmap iterm $group { iterm_point $iterm }]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    set master [$leaf getMaster]
+    $leaf setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+    lappend leaves $leaf
+  }
+  dict for {net mark} $held {
+    $net setDoNotTouch $mark
+  }
+  puts "place: [llength $pins] $kind pins grouped again by place over [llength $kind_leaves] leaves"
+}
+foreach inst $new_insts {
+  $inst setPlacementStatus [expr {$inst in $leaves ? "PLACED" : "LOCKED"}]
+}
+detailed_placement
+foreach inst $new_insts {
+  $inst setPlacementStatus PLACED
+}
 dict for {inst state} $before {
   $inst setPlacementStatus [lindex $state 0]
 }
