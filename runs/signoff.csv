@@ -28,16 +28,16 @@ vcatrx_line,synth_cells,22922
 vcatrx_line,timed_endpoints,32108
 vcatrx_line,wire_length_um,3.11736e+06
 vcatrx_octets_good,bench_destuffer_bytes_per_cycle,12
-vcatrx_octets_good,cell_area_um2,676969
+vcatrx_octets_good,cell_area_um2,676980
 vcatrx_octets_good,core_area_um2,3.81033e+06
 vcatrx_octets_good,die_area_um2,1.33649e+07
 vcatrx_octets_good,excepted_endpoints,212
 vcatrx_octets_good,exceptions,12
-vcatrx_octets_good,hold_slack_ns,0.092791
+vcatrx_octets_good,hold_slack_ns,0.092794
 vcatrx_octets_good,max_delays_ns,9.6
 vcatrx_octets_good,period_ns,9.645
-vcatrx_octets_good,power_mw,105.34
-vcatrx_octets_good,setup_slack_ns,0.215359
+vcatrx_octets_good,power_mw,105.319
+vcatrx_octets_good,setup_slack_ns,0.367314
 vcatrx_octets_good,synth_cells,25601
 vcatrx_octets_good,timed_endpoints,30990
-vcatrx_octets_good,wire_length_um,4.79531e+06
+vcatrx_octets_good,wire_length_um,4.79127e+06
