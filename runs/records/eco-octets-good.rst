@@ -69,9 +69,9 @@ also feeds the first new flop's scan input.
    * - tree
      - new cells
    * - core_clk
-     - 9 leaves (``sg13g2_buf_2`` and ``sg13g2_buf_4``, copies of their neighbours) on five tree
-       nets that drive leaves alone, at depth 15 like the leaves beside them, 73 to 239 um from
-       the anchor of the new logic; no clock gate lies between them and the port
+     - 9 leaves (``sg13g2_buf_4``, the strongest of their neighbours) on five tree nets that
+       drive leaves alone, at depth 15 like the leaves beside them, 73 to 239 um from the anchor
+       of the new logic; no clock gate lies between them and the port
    * - core reset
      - 2 branches (``sg13g2_buf_8``) on ``reset_1_tree_net_2_1`` and ``_2_2``, 164 and 263 um
        away, and 9 leaves (``sg13g2_buf_4``), 5 and 4 a branch, 7 or 8 flops a leaf
@@ -82,9 +82,12 @@ also feeds the first new flop's scan input.
 
 Placement takes filler out in order of distance from the new cells' wanted places, which come
 from 200 rounds of averaging over their connections, until the free area is three times that of
-the new cells: 3,171 filler cells (26,868 um2) within 44 um of a wanted place. With every other
-cell locked, the legalizer put the 510 new cells at a median of 28 um and at most 253 um from
-their wanted places, and the gaps were filled again with ``ECO_FILLER_`` cells. The new cells lie
+the new cells: 3,173 filler cells (26,897 um2) within 44 um of a wanted place. With every other
+cell locked, the legalizer put the 510 new cells at a median of 28 um and at most 279 um from
+their wanted places. The flops on each kind of leaf (clock, reset, scan enable) are then grouped
+again by place, by halving the set along its longer side until there is a group for each leaf,
+and the leaves alone are legalized again at the centres of their groups. The gaps were then
+filled again with ``ECO_FILLER_`` cells. The new cells lie
 in two groups, the count near the output stage and the read terms nearer the hub
 (``doc/images/vcatrx_octets_good_eco.png``, from ``make eco-picture``).
 
@@ -125,6 +128,12 @@ What failed on the way
   and the exact same-cycle check runs with the probe in ``make eco-bench-probe`` on the RTL.
 - The reset-tree check failed where 9 new leaves were split 8 and 1 over two new branches, the
   second branch then driving a single leaf. Leaves and flops are now split evenly (5 and 4).
+- The closing run of commit c3c8996 failed the clock slew limit at the typical corner (154.2 ps
+  against 150 ps, 8 pins of ``u_octet_count.count``). The merge had grouped the flops on their
+  clock leaves by name, so one ``sg13g2_buf_2`` leaf drove 8 flops spread over the whole ECO.
+  The leaves are now copies of the strongest neighbour of the same function, and the flops are
+  grouped by place after legalization, which took the worst new clock pin from 156 to 80 ps in
+  the flow's own timing at that corner.
 - Equivalence with the patched synthesis leaves registers of the FCS check undecided (67 at the
   default time, 4 at ``patience`` 8 and 32). The routed ECO keeps release 1.0's synthesis of that
   unit, which the patched synthesis builds anew. The ``rtl`` check passes against the patched RTL,
