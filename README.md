@@ -138,7 +138,15 @@ routing of the touched nets. The ECO level has its own sign-off configuration,
 `signoff/vcatrx_octets_good.toml`, with the locked limits of the top, a `[frozen]` table against
 the released top and goals on the cells added, moved and removed.
 
-Release 1.1 is in progress at this commit: its figures and verdicts are not yet recorded here.
+Release 1.1 is not yet signed off at this commit. One `make -j4 signoff` runs on a clean
+checkout of commit c3c8996, and its ECO level failed the clock slew limit at the typical corner
+(154.2 ps against 150 ps on 8 new flops). Commit bdc4615 mends that (leaves grouped by place and
+copied from their strongest neighbour: 80 ps at that corner in the flow's timing), and the ECO
+level's whole sign-off and own checks run again on a clean checkout of fb50e70. Their figures
+will be recorded here and in `runs/records/eco-octets-good.rst`. The open items known so far are
+in `signoff/pending`: the two drop-port rows that the top has at release 1.0, and the
+equivalence of 4 registers of the FCS check with the patched synthesis, which the sign-off
+command leaves undecided and `make eq-eco` proves with the equivalence tool.
 
 ## Using it
 
