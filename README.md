@@ -21,6 +21,9 @@ the routed DEF files (`make layout-pictures`) and scaled down.
 
 ## Status
 
+Release 1.1 (the octet count, by a functional ECO) is described in its own section below.
+The status and figures here are those of release 1.0.
+
 One `make -j4 signoff` ran end to end on a clean checkout of commit 82f9ca1 (record
 `runs/records/closing-run.rst`, 219 minutes). Its verdicts:
 
@@ -128,25 +131,84 @@ kit's SRAM Liberty views and are estimates in that sense.
 
 Release 1.1 adds one register to the top, `OCTETS_GOOD` at 0x0038, which counts the data bytes of
 the packets that `FRAMES_GOOD` counts, and `ID` reads 0x5643_0002. It is made by a functional ECO
-on the routed top of release 1.0, whose RTL, scripts and databases stay as they are; the
+on the routed top of release 1.0, whose RTL, scripts and databases stay as they are. The
 partition does not change. The RTL and testbench changes are patches in `eco/octets_good/`, which
 `make eco-sources` applies to a copy under `build/`. `make eco` synthesizes the patched top as the
-equivalence reference and the added logic alone, then runs the ECO stages of `flow/eco/` on the
-released `build/pnr/vcatrx/final.odb`: the merge at released register pins, placement in filler
-sites freed next to the hub and the output stage with every released cell locked, and incremental
-routing of the touched nets. The ECO level has its own sign-off configuration,
-`signoff/vcatrx_octets_good.toml`, with the locked limits of the top, a `[frozen]` table against
-the released top and goals on the cells added, moved and removed.
+equivalence reference and the added logic alone (481 cells, 71 flops), then runs the ECO stages
+of `flow/eco/` on the released `build/pnr/vcatrx/final.odb`: the merge at released register pins,
+placement in filler sites freed next to the hub and the output stage with every released cell
+locked, and incremental routing of the touched nets. The ECO level has its own sign-off
+configuration, `signoff/vcatrx_octets_good.toml`, with the locked limits of the top, a `[frozen]`
+table against the released top and goals on the cells added, moved and removed. The record is
+`runs/records/eco-octets-good.rst`.
 
-Release 1.1 is not yet signed off at this commit. One `make -j4 signoff` runs on a clean
-checkout of commit c3c8996, and its ECO level failed the clock slew limit at the typical corner
-(154.2 ps against 150 ps on 8 new flops). Commit bdc4615 mends that (leaves grouped by place and
-copied from their strongest neighbour: 80 ps at that corner in the flow's timing), and the ECO
-level's whole sign-off and own checks run again on a clean checkout of fb50e70. Their figures
-will be recorded here and in `runs/records/eco-octets-good.rst`. The open items known so far are
-in `signoff/pending`: the two drop-port rows that the top has at release 1.0, and the
-equivalence of 4 registers of the FCS check with the patched synthesis, which the sign-off
-command leaves undecided and `make eq-eco` proves with the equivalence tool.
+![Cells added by the ECO](doc/images/vcatrx_octets_good_eco.png)
+
+The cells that the ECO added (highlighted, 510 of them) on the routed top: the count near the
+output stage, the read terms and leaves nearer the hub (`make eco-picture`).
+
+### Status of release 1.1
+
+`make -j4 signoff` ran end to end on a clean checkout of commit c3c8996 (247 minutes, record
+`runs/records/closing-run-1-1.rst`). Release 1.0 came out as in its closing run: `vcatrx_line`
+SIGNOFF PASS with the same figures, and `vcatrx` SIGNOFF OPEN on the same three rows with the
+same figures; the routed DEF files equal those built from the release 1.0 scripts. Every own
+script passed on release 1.0 and on the ECO level. The ECO level gave **SIGNOFF FAIL** on one
+item, the clock slew at the typical corner (154.2 ps against 150 ps on 8 new flops), and was
+open on its pending rows. Commit bdc4615 mends the clock leaves, and the ECO level's whole
+sign-off and its own checks are running again on a clean checkout of fb50e70 (with the builds of
+release 1.0 taken from the c3c8996 run, equal by content). At this commit that run has passed
+every check but DRC, which is still running: clocks, slack, frozen, goals, mutants (26 of 30)
+and LVS pass, and only the pending rows below are open. Release 1.1 is therefore **not signed
+off**.
+
+Open at the ECO level, each in `signoff/pending`:
+
+- `vcatrx_octets_good:electrical:port_buffers` and `vcatrx_octets_good:parasitics:*`
+  (`tool:`), the two drop-port rows of release 1.0, since the ECO keeps its ports, pins and
+  partitions. The sign-off command of this machine (1.6d) still fails both; `make drop-buffers`
+  on the ECO level stands in and passes.
+- `vcatrx_octets_good:equiv:registers` (`tool:`): the check leaves 4 of 5,745 registers of the
+  FCS check undecided against the patched synthesis, which rebuilds that unit's XOR trees, while
+  the routed ECO keeps release 1.0's. The `rtl` check passes against the patched RTL, and
+  `make eq-eco` proves the ECO's routed netlist equivalent to the patched RTL with the
+  equivalence tool. Release 1.0 is not open on this row.
+
+Known weaknesses of release 1.1:
+
+- The clearing write in the same cycle as an increment is checked exactly only with a probe in
+  `reg_hub` (`make eco-bench-probe`, RTL only): from the ports, a clear that drops the increment
+  looks like a correct clear one cycle later, so the sign-off bench checks it in its port-only
+  form.
+- One scan-enable leaf hangs on a tree net 728 um from the new logic, since the nearer nets had
+  no free load. Only scan shift times that net.
+- The released top has no spare cells, so a metal-only version of such a change is not possible
+  (what it would need is in the record).
+- The release 1.1 testbench showed that a partition write repeated a few core cycles apart can
+  be seen at the ports, which undermines the argument for one of release 1.0's five mutant
+  survivors (`vcatrx:mutants:all`).
+
+| target (release 1.1) | limit | measured | run |
+|---|---|---|---|
+| ports, pins, pin order, outline, placement | unchanged | unchanged, filler aside | c3c8996 and fb50e70, frozen |
+| cells moved, removed | 0, 0 | 0, 0 | fb50e70 record run |
+| cells added | at most 578, derived in the record | 510 | fb50e70 record run |
+| nets rerouted | | 1,128 | fb50e70 record run |
+| setup, hold, ECO level | >= 0 | +0.367 ns (slow), +0.093 ns (fast) | fb50e70 record run |
+| flat timing, ECO level with the routed partitions | >= 0 | setup +0.424 ns, hold +0.087 ns | fb50e70, `make eco-checks` |
+| port skew at the port registers | 0.5 ns (func), 1.2 ns (shift) | worst +0.289 ns (func, a new flop) | fb50e70, `make eco-checks` |
+| clock slew | <= 150 ps | pass (154.2 ps at c3c8996) | fb50e70 whole run |
+| DRC, LVS of the ECO level | 0, clean | LVS clean; DRC 0 at c3c8996, running at fb50e70 | both runs |
+| equivalence | proved | rtl pass; equiv 4 registers undecided (pending); `eq-eco` equivalent | fb50e70 |
+| testbench on RTL, synthesized and routed netlists | pass | 7 runs and 14 gate-level runs pass | fb50e70 whole run |
+| same-cycle clear, exact | increment kept | 5 clears on an increment kept it | fb50e70, `make eco-bench-probe` |
+| mutants, all and control | >= 85% and 70% | 86.7% (26 of 30) and 80% | fb50e70 whole run |
+| scan shift | 10 chains | 10 pass; chain 8 has 71 more flops, the others are unchanged | fb50e70, `make eco-checks` |
+| reset | trees, no unknown output | core reset 3,293 pins behind 6 buffers; no unknown output | fb50e70, `make eco-checks` |
+| static IR drop, current density | 36 mV, LEF limit | 1.039 mV (VDD), 0.893 mV (VSS); 0.098 | fb50e70, `make eco-checks` |
+| power, bench activity | | 105.32 mW with the four partitions | fb50e70 record run |
+| sky130 reference, patched RTL | byte for byte | 170 packets, 59,938 bytes, identical in RTL, IHP and sky130 | fb50e70, `make eco-checks` |
+| CI on a clean checkout | about 20 minutes | 24 min 11 s at 931c0fe, beside a sign-off run and a mutation run | `bash .ci/run` |
 
 ## Using it
 
