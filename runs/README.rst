@@ -378,4 +378,37 @@ failing test, named in its record.
      - 0 router
      - 510 cells added, 0 moved, 0 removed, 105.34 mW
      - ``eco-octets-good``
+   * - closing run of release 1.1, partition
+     - c3c8996, clean checkout
+     - partition
+     - make signoff, SIGNOFF PASS
+     - +0.692
+     - 0
+     - +0.062
+     - as release 1.0
+     - 0 router, 0 deck, LVS clean
+     - 20.38 mW, DEF equal to the release 1.0 scripts' build
+     - ``closing-run-1-1``
+   * - closing run of release 1.1, top
+     - c3c8996, clean checkout
+     - top
+     - make signoff, SIGNOFF OPEN on the pending rows
+     - +0.573
+     - 0
+     - +0.090
+     - as release 1.0
+     - 0 router, 0 deck, LVS clean
+     - 104.9 mW, DEF equal to the release 1.0 scripts' build
+     - ``closing-run-1-1``
+   * - closing run of release 1.1, ECO level
+     - c3c8996, clean checkout
+     - ECO top
+     - make signoff, SIGNOFF FAIL on clock slew
+     - +0.215
+     - 0
+     - +0.093
+     - incremental
+     - 0 router, 0 deck, LVS clean
+     - 510 cells added, 1,189 nets rerouted, 105.34 mW
+     - ``closing-run-1-1``
 
