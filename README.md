@@ -208,7 +208,7 @@ Known weaknesses of release 1.1:
 | static IR drop, current density | 36 mV, LEF limit | 1.039 mV (VDD), 0.893 mV (VSS); 0.098 | fb50e70, `make eco-checks` |
 | power, bench activity | | 105.32 mW with the four partitions | fb50e70 record run |
 | sky130 reference, patched RTL | byte for byte | 170 packets, 59,938 bytes, identical in RTL, IHP and sky130 | fb50e70, `make eco-checks` |
-| CI on a clean checkout | about 20 minutes | 24 min 11 s at 931c0fe, beside a sign-off run and a mutation run | `bash .ci/run` |
+| CI on a clean checkout | about 20 minutes | 17 min 54 s at d608242, beside a sign-off run (24 min 11 s at 931c0fe under more load) | `bash .ci/run` |
 
 ## Using it
 
