@@ -411,4 +411,15 @@ failing test, named in its record.
      - 0 router, 0 deck, LVS clean
      - 510 cells added, 1,189 nets rerouted, 105.34 mW
      - ``closing-run-1-1``
+   * - ECO level after the mend
+     - fb50e70, clean checkout
+     - ECO top
+     - whole sign-off and own checks, SIGNOFF OPEN on the pending rows
+     - +0.367
+     - 0
+     - +0.093
+     - incremental
+     - 0 router, 0 deck, LVS clean
+     - 510 cells added, 1,128 nets rerouted, 105.32 mW
+     - ``closing-run-1-1``
 

@@ -63,3 +63,63 @@ The clock slew miss came from the merge's grouping of the new flops on their clo
 name: one ``sg13g2_buf_2`` leaf, a copy of its neighbour, drove 8 count flops spread over the
 ECO. Commit bdc4615 groups the flops by place after legalization and copies the strongest
 neighbour, and commit fb50e70 records the ECO level's figures after it.
+
+Run of the ECO level at commit fb50e70
+--------------------------------------
+
+On a clean checkout of fb50e70, with ``build`` a link to a copy of the c3c8996 run's build
+(without its sign-off folders of the top and the ECO level), ``make -j4 signoff-build`` remade
+only what changed by content: the patched copy and the ECO stages, in 88 s. The ECO level's whole
+sign-off and every own check of the ECO level then ran side by side (``make signoff-steps`` with
+those steps alone, the partition's whole run of c3c8996 standing for ``levels``). Release 1.0's
+levels were not run again, since none of their inputs changed. The run took 186 minutes.
+
+``SIGNOFF OPEN vcatrx_octets_good (not signed off): 29 passed; open: equiv, parasitics,
+electrical``. DRC 0 (11,084 s), LVS clean, clocks pass, mutants 26 of 30 and control 16 of 20,
+coverage 99.1% and 98.5%, frozen and goals pass (510 cells added, 0 moved, 0 removed, 1,128
+nets rerouted), record pass, 105.32 mW. Every own check passed: ``eq-eco``, scan flush, reset
+check, flat timing (setup +0.424 ns, hold +0.087 ns) and port skew (worst +0.289 ns, func),
+IR sum (1.039 mV) and current density (0.098), kits, reset trees, drop buffers, floorplan and the
+sky130 comparison (170 packets, 59,938 bytes). ``make eco-bench-probe`` passed on the same
+checkout, with 5 clearing writes in the cycle of an increment.
+
+Worst slack of release 1.0's top (c3c8996 run) and of the ECO level (fb50e70 run), by sign-off,
+in ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - mode, corner
+     - setup, 1.0 / 1.1
+     - hold, 1.0 / 1.1
+     - worst 1.1 setup path
+   * - func, slow
+     - +0.573 / +0.367
+     - +0.280 / +0.280
+     - ``u_line3`` read data to ``u_reg_hub.access_rdata``, through the new read terms
+   * - func, typical
+     - +2.951 / +2.366
+     - +0.171 / +0.168
+     -
+   * - func, fast
+     - +3.510 / +3.245
+     - +0.090 / +0.093
+     -
+   * - shift, slow
+     - +18.183 / +18.183
+     - +0.280 / +0.280
+     -
+   * - shift, typical
+     - +18.421 / +18.421
+     - +0.171 / +0.168
+     -
+   * - shift, fast
+     - +18.563 / +18.563
+     - +0.090 / +0.093
+     -
+
+Recovery, removal, pulse width and the minimum period move by at most 9 ps at every corner and
+mode (removal in shift mode at the slow corner, +1.188 to +1.197 ns), and the outputs' setup and
+hold by at most 11 ps (output setup in func mode, +2.959 to +2.950 ns at the slow corner).
+

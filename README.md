@@ -156,11 +156,14 @@ same figures; the routed DEF files equal those built from the release 1.0 script
 script passed on release 1.0 and on the ECO level. The ECO level gave **SIGNOFF FAIL** on one
 item, the clock slew at the typical corner (154.2 ps against 150 ps on 8 new flops), and was
 open on its pending rows. Commit bdc4615 mends the clock leaves, and the ECO level's whole
-sign-off and its own checks are running again on a clean checkout of fb50e70 (with the builds of
-release 1.0 taken from the c3c8996 run, equal by content). At this commit that run has passed
-every check but DRC, which is still running: clocks, slack, frozen, goals, mutants (26 of 30)
-and LVS pass, and only the pending rows below are open. Release 1.1 is therefore **not signed
-off**.
+sign-off and every own check of the ECO level then ran again on a clean checkout of fb50e70
+(186 minutes, with the builds of release 1.0 taken from the c3c8996 run, equal by content, and
+release 1.0's levels not run again). That run gave **SIGNOFF OPEN** `vcatrx_octets_good` with 29
+checks passed, open only on `equiv`, `parasitics` and `electrical`, whose misses are the three
+rows below; DRC (0 violations, 11,084 s), LVS, clocks, slack, frozen, goals, levels, record and
+mutants (26 of 30) pass, and every own check passed. Release 1.1 is therefore **not signed off**.
+No single `make signoff` run covers the last commits end to end: the last end-to-end run is that
+of c3c8996. Commits after fb50e70 change documents, records and the picture only.
 
 Open at the ECO level, each in `signoff/pending`:
 
@@ -194,11 +197,11 @@ Known weaknesses of release 1.1:
 | cells moved, removed | 0, 0 | 0, 0 | fb50e70 record run |
 | cells added | at most 578, derived in the record | 510 | fb50e70 record run |
 | nets rerouted | | 1,128 | fb50e70 record run |
-| setup, hold, ECO level | >= 0 | +0.367 ns (slow), +0.093 ns (fast) | fb50e70 record run |
+| setup, hold, ECO level | >= 0 | +0.367 ns (slow), +0.093 ns (fast); release 1.0: +0.573, +0.090 | fb50e70 whole run |
 | flat timing, ECO level with the routed partitions | >= 0 | setup +0.424 ns, hold +0.087 ns | fb50e70, `make eco-checks` |
 | port skew at the port registers | 0.5 ns (func), 1.2 ns (shift) | worst +0.289 ns (func, a new flop) | fb50e70, `make eco-checks` |
-| clock slew | <= 150 ps | pass (154.2 ps at c3c8996) | fb50e70 whole run |
-| DRC, LVS of the ECO level | 0, clean | LVS clean; DRC 0 at c3c8996, running at fb50e70 | both runs |
+| clock slew | <= 150 ps | pass (154.2 ps at c3c8996, before the mend) | fb50e70 whole run |
+| DRC, LVS of the ECO level | 0, clean | 0 (11,084 s), clean | fb50e70 whole run |
 | equivalence | proved | rtl pass; equiv 4 registers undecided (pending); `eq-eco` equivalent | fb50e70 |
 | testbench on RTL, synthesized and routed netlists | pass | 7 runs and 14 gate-level runs pass | fb50e70 whole run |
 | same-cycle clear, exact | increment kept | 5 clears on an increment kept it | fb50e70, `make eco-bench-probe` |
