@@ -11,5 +11,4 @@ set net_prefix eco_octets_net_
 # Filler is taken out around the new cells' wanted places until the free area is this many times
 # theirs, so that the legalizer finds room next to the logic that they join.
 set free_area_ratio 3.0
-set free_radius_step 2.0
 set fill_prefix ECO_FILLER_

@@ -163,7 +163,9 @@ checks passed, open only on `equiv`, `parasitics` and `electrical`, whose misses
 rows below; DRC (0 violations, 11,084 s), LVS, clocks, slack, frozen, goals, levels, record and
 mutants (26 of 30) pass, and every own check passed. Release 1.1 is therefore **not signed off**.
 No single `make signoff` run covers the last commits end to end: the last end-to-end run is that
-of c3c8996. Commits after fb50e70 change documents, records and the picture only.
+of c3c8996. Commits after fb50e70 change documents, records and the picture, and remove one
+unused setting from `flow/eco/settings.tcl`, after which the ECO stages rebuild the same final
+DEF (SHA-256 `6da774ec...`).
 
 Open at the ECO level, each in `signoff/pending`:
 
