@@ -2,6 +2,7 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/../top/settings.tcl
 source $flow_dir/settings.tcl
 source $flow_dir/netlist.tcl
+source $flow_dir/placement.tcl
 set corners {slow_1p08V_125C}
 source $flow_dir/../top/libraries.tcl
 
@@ -13,17 +14,11 @@ proc is_new {inst} {
   set name [string map {\\ {}} [$inst getName]]
   return [expr {[string match $::cell_prefix* $name] || [string match u_octet_count.* $name]}]
 }
-proc is_filler {inst} {
-  return [expr {[[$inst getMaster] getName] in $::fill_cells}]
-}
 
 set new_insts {}
-set released {}
 foreach inst [$block getInsts] {
   if {[is_new $inst]} {
     lappend new_insts $inst
-  } else {
-    lappend released $inst
   }
 }
 set new_area 0.0
@@ -92,67 +87,12 @@ for {set round 0} {$round < 200} {incr round} {
   }
 }
 
-# Filler nearest the wanted places is taken out until the free area is enough. Fillers are
-# bucketed on a grid so that each one looks only at the wanted places near it.
-set bucket [expr {20.0 * $dbu}]
-set reach 4
-set buckets [dict create]
-dict for {inst point} $wanted {
-  dict lappend buckets "[expr {int([lindex $point 0] / $bucket)}] [expr {int([lindex $point 1] / $bucket)}]" $point
-}
-set candidates {}
-foreach inst $released {
-  if {![is_filler $inst]} {
-    continue
-  }
-  lassign [inst_center $inst] x y
-  set column [expr {int($x / $bucket)}]
-  set row [expr {int($y / $bucket)}]
-  set nearest {}
-  for {set i [expr {$column - $reach}]} {$i <= $column + $reach} {incr i} {
-    for {set j [expr {$row - $reach}]} {$j <= $row + $reach} {incr j} {
-      if {![dict exists $buckets "$i $j"]} {
-        continue
-      }
-      foreach point [dict get $buckets "$i $j"] {
-        set far [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
-        if {$nearest eq "" || $far < $nearest} {
-          set nearest $far
-        }
-      }
-    }
-  }
-  if {$nearest ne ""} {
-    lappend candidates [list $nearest $inst]
-  }
-}
-set freed 0.0
-set removed 0
-set radius 0.0
-foreach candidate [lsort -real -index 0 $candidates] {
-  if {$freed >= $free_area_ratio * $new_area} {
-    break
-  }
-  lassign $candidate radius inst
-  set master [$inst getMaster]
-  set freed [expr {$freed + double([$master getWidth]) * [$master getHeight]}]
-  odb::dbInst_destroy $inst
-  incr removed
-}
-if {$freed < $free_area_ratio * $new_area} {
-  error "only [format %.1f [expr {$freed / $dbu / $dbu}]] um2 of filler near the wanted places"
-}
-puts "place: $removed fillers removed, [format %.1f [expr {$freed / $dbu / $dbu}]] um2, within [format %.1f [expr {$radius / $dbu}]] um of a wanted place"
+# Filler nearest the wanted places is taken out until the free area is enough.
+lassign [remove_filler_near [filler_list] [dict values $wanted] [expr {$free_area_ratio * $new_area}]] removed freed radius
+puts "place: [llength $removed] fillers removed, [format %.1f [expr {$freed / $dbu / $dbu}]] um2, within [format %.1f [expr {$radius / $dbu}]] um of a wanted place"
 
 # Only the new cells may move: every other cell is locked while they are legalized.
-set before [dict create]
-foreach inst [$block getInsts] {
-  if {[is_new $inst]} {
-    continue
-  }
-  dict set before $inst [list [$inst getPlacementStatus] [$inst getLocation] [$inst getOrient]]
-  $inst setPlacementStatus LOCKED
-}
+set before [lock_released $new_insts]
 foreach inst $new_insts {
   lassign [dict get $wanted $inst] x y
   set master [$inst getMaster]
@@ -226,17 +166,9 @@ detailed_placement
 foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
-dict for {inst state} $before {
-  $inst setPlacementStatus [lindex $state 0]
-}
+unlock_released $before
 
-set moved 0
-dict for {inst state} $before {
-  if {[$inst getLocation] ne [lindex $state 1] || [$inst getOrient] ne [lindex $state 2]} {
-    puts "place: released cell [$inst getName] moved"
-    incr moved
-  }
-}
+set moved [count_moved $before]
 if {$moved > 0} {
   error "$moved released cells moved"
 }

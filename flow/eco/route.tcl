@@ -2,6 +2,7 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/../top/settings.tcl
 source $flow_dir/settings.tcl
 source $flow_dir/netlist.tcl
+source $flow_dir/placement.tcl
 set corners $repair_corners
 source $flow_dir/../top/load.tcl
 source $flow_dir/../line/reports.tcl
@@ -30,20 +31,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-global_route -start_incremental
-set wired 0
-foreach net [dict keys $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr wired
-  }
-}
-global_route -end_incremental
+lassign [route_again [dict keys $touched] $::env(REPORTS_DIR)/3_route_drc.rpt $::env(REPORTS_DIR)/3_route_antennas.txt] wired antennas
 puts "route: [dict size $touched] nets touched, $wired of them released nets with wires"
-
-detailed_route -output_drc $::env(REPORTS_DIR)/3_route_drc.rpt -or_seed $route_seed -verbose 1
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/3_route_antennas.txt]
 puts "route: $antennas antenna violations"
 
 estimate_parasitics -global_routing
