@@ -45,7 +45,7 @@ eco-synth: $(ECO_NETLIST) $(ECO_TOP_NETLIST) $(ECO_SKY130_NETLIST)
 	@printf 'patched top, sky130: '; paste -sd' ' $(ECO_SYNTH)/sky130/vcatrx/counts.txt
 
 # ECO stages, on the released top's final database
-ECO_FLOW := flow/eco/settings.tcl flow/eco/netlist.tcl flow/top/settings.tcl flow/top/libraries.tcl $(LINE_VIEWS)
+ECO_FLOW := flow/eco/settings.tcl flow/eco/netlist.tcl flow/eco/placement.tcl flow/top/settings.tcl flow/top/libraries.tcl $(LINE_VIEWS)
 ECO_ENV := $(TOP_ENV) ECO_NETLIST=$(abspath $(ECO_NETLIST))
 
 $(eval $(call pnr_stage,$(ECO_PNR),1_merge,flow/eco/merge.tcl,$(ECO_FLOW) $(ECO_NETLIST),$(TOP_DIR)/final.odb,$(ECO_ENV)))
