@@ -739,6 +739,96 @@ package vcatrx_test_pkg;
         if (data[0]) fail($sformatf("member %0d locked before the frame start after the line reset", members[i]));
       end
       if (stimulus.cycle >= start2 + LINE_CYCLES_PER_FRAME) fail("the member checks ran past the next frame start");
+
+      lom_clear_sweep(20);
+    endtask
+
+    // line reset pulse, after which presets apply again
+    task line_reset_pulse();
+      bus.line_rst_n = 0;
+      wait_us(0.2);
+      release_line_reset();
+      wait_us(0.5);
+    endtask
+
+    // A clearing write to MEMBER_ALARM acts at one moment, so a member that leaves LOCK during
+    // the write ends with its LOM bit set or clear, and reg_irq falls at most once and never
+    // falls again after it has risen. Member m is the only locked member and holds the only LOM
+    // bit. A line reset that steps through the access in less than a core_clk period makes it
+    // leave LOCK in every cycle of the access.
+    localparam realtime SWEEP_STEP = 8.0;
+
+    task lom_clear_sweep(int m);
+      bit [31:0] data;
+      bit samples[$];
+      realtime start;
+      realtime ack_offset = 400.0;
+      int falls;
+      int rises;
+      int kept = 0;
+      int cleared = 0;
+
+      // a core reset leaves every member in HUNT without LOM events
+      bus.core_rst_n = 0;
+      wait_us(0.3);
+      release_core_reset();
+      wait_us(0.5);
+      reg_write(IRQ_ENABLE, ALARM_LOM);
+      preset_now(m);
+      line_reset_pulse();
+      preset_now(m);
+      for (int n = 0; n < 4; n++)
+        reg_expect(line_alarm_address(n), 32'hFFFF, n == m / 16 ? 1 << (m % 16) : 0, "LINE_ALARM before the clearing writes");
+      check_irq(1, "with one LOM bit");
+
+      for (realtime offset = 0.0; offset < ack_offset; offset += SWEEP_STEP) begin
+        samples.delete();
+        fork
+          reg_write(member_address(m, MEMBER_ALARM), 1);
+          begin
+            @(posedge bus.reg_clk);
+            start = $realtime;
+            fork
+              begin
+                #(offset);
+                bus.line_rst_n = 0;
+              end
+              repeat (24) begin
+                @(posedge bus.reg_clk);
+                samples.push_back(bus.reg_irq);
+                if (bus.reg_ack === 1'b1 && $realtime - start < ack_offset) ack_offset = $realtime - start;
+              end
+            join
+          end
+        join
+        reg_read(member_address(m, MEMBER_ALARM), data);
+
+        falls = 0;
+        rises = 0;
+        for (int i = 1; i < samples.size(); i++) begin
+          if (samples[i - 1] && !samples[i] && rises != 0)
+            fail($sformatf("reg_irq fell again after rising, line reset %0.0f ns into a clearing write of MEMBER_ALARM of member %0d",
+                           offset, m));
+          if (samples[i - 1] && !samples[i]) falls++;
+          if (!samples[i - 1] && samples[i]) rises++;
+        end
+        if (!samples[0] || falls > 1 || rises > 1 || samples[$] != data[0])
+          fail($sformatf("reg_irq fell %0d and rose %0d times from %b to %b, MEMBER_ALARM of member %0d reads %0d, line reset %0.0f ns into the write",
+                         falls, rises, samples[0], samples[$], m, data[0], offset));
+        if (data[0]) kept++;
+        else cleared++;
+
+        // member m locked again with its LOM bit set
+        release_line_reset();
+        wait_us(0.5);
+        preset_now(m);
+        if (!data[0]) begin
+          line_reset_pulse();
+          preset_now(m);
+        end
+      end
+      $display("MEMBER_ALARM clearing writes: %0d kept the LOM bit of a later line reset, %0d cleared it", kept, cleared);
+      if (kept == 0 || cleared == 0) fail("the line resets did not cross the clearing writes of MEMBER_ALARM");
     endtask
 
     // The end of lom_sq changes SQs and the lock of members by their h4 in the vc-4 of its last
