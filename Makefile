@@ -15,10 +15,14 @@ all: test
 -include model/model.mk
 -include flow/flow.mk
 -include scripts/scripts.mk
+-include scripts/spare_checks.mk
 -include scripts/sky130_compare/compare.mk
 -include eco/octets_good/paths.mk
 -include $(filter-out eco/octets_good/paths.mk,$(sort $(wildcard eco/octets_good/*.mk)))
 -include tools/eco.mk
+-include eco/spares/paths.mk
+-include $(filter-out eco/spares/paths.mk,$(sort $(wildcard eco/spares/*.mk)))
+-include tools/spares.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -2,6 +2,7 @@ set level $::env(CHECK_LEVEL)
 set def_file $::env(CHECK_DEF)
 set project [file normalize [file join [file dirname [info script]] ..]]
 source [file join [file dirname [info script]] check_result.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 proc um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -434,8 +435,26 @@ foreach bterm [$block getBTerms] {
   result chain_[$bterm getName] [expr {$problem eq ""}] $detail
 }
 result chain_count [expr {$chains == $target_chains}] $chains
-result chain_cover [expr {[dict size $seen] == [llength $scan_flops]}] \
-  "[dict size $seen] of [llength $scan_flops] scan flops on a chain"
+
+# Idle spare flops are on no chain. A spare flop in use is counted like any other.
+lassign [spare_flops $block] idle_spares busy_spares
+puts "[llength $idle_spares] spare flops exempted"
+foreach item $busy_spares {
+  puts "spare flop [[lindex $item 0] getName] is judged as a flop in use: [lindex $item 1]"
+}
+set chained {}
+set off {}
+foreach inst $scan_flops {
+  if {$inst in $idle_spares} {
+    continue
+  }
+  lappend chained $inst
+  if {![dict exists $seen $inst]} {
+    lappend off [$inst getName]
+  }
+}
+result chain_cover [expr {[dict size $seen] == [llength $chained]}] \
+  "[dict size $seen] of [llength $chained] scan flops on a chain[expr {[llength $off] ? ", off: [lrange $off 0 4]" : ""}]"
 
 puts "check_floorplan $level: [expr {$failures ? "$failures failed" : "all passed"}]"
 exit [expr {$failures ? 1 : 0}]

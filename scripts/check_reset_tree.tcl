@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] check_result.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 # views
 set platform_dir $::env(PLATFORM_DIR)
@@ -11,6 +12,11 @@ foreach lef [expr {[info exists ::env(CHECK_LEFS)] ? $::env(CHECK_LEFS) : {}}] {
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set fanout_limit 8
+lassign [spare_flops $block] idle_spares busy_spares
+set busy_reasons [dict create]
+foreach item $busy_spares {
+  dict set busy_reasons {*}$item
+}
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -50,9 +56,10 @@ proc loads_of {net} {
 # after a branch is a chain, which a tree has none of.
 set paths [dict create]
 set pins 0
+set spare_ties {}
 foreach inst [$block getInsts] {
   set iterm [$inst findITerm RESET_B]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || $inst in $idle_spares} {
     continue
   }
   incr pins
@@ -68,6 +75,9 @@ foreach inst [$block getInsts] {
     set root "port [$net getName]"
   } else {
     set root "[[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])"
+    if {[dict exists $busy_reasons $inst] && [string match spare_* [[$driver getInst] getName]]} {
+      lappend spare_ties "[$inst getName] on [[$driver getInst] getName] ([dict get $busy_reasons $inst])"
+    }
   }
   lappend fanouts [loads_of $net]
   set top [llength $fanouts]
@@ -86,6 +96,11 @@ foreach inst [$block getInsts] {
   dict lappend paths $root [list [expr {[llength $fanouts] - 1}] [expr {[llength $fanouts] - 1 - $top}] $chain]
 }
 result "reset pins" [expr {$pins > 0}] "$pins pins with a net"
+
+# The tie cells of a group belong to its idle spares. A spare flop in use takes its reset from a
+# tree, because the next change may take the tie cell away.
+result "spare flops" [expr {![llength $spare_ties]}] \
+  "[llength $idle_spares] spare flops exempted[expr {[llength $spare_ties] ? ", in use with a reset from a spare tie cell: [join $spare_ties {, }]" : ""}]"
 
 # Tie cells hold the pins of flops without a reset, and need no tree, nor does a root of fewer
 # pins than one buffer may drive.
@@ -110,7 +125,7 @@ set worst 0
 set worst_net ""
 foreach inst [$block getInsts] {
   set iterm [$inst findITerm RESET_B]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || $inst in $idle_spares} {
     continue
   }
   set net [$iterm getNet]

@@ -16,6 +16,8 @@ TOKEN = re.compile(r"""
 
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate4sd[0-9])_[0-9]+$")
 INVERTER = re.compile(r"^sg13g2_inv_[0-9]+$")
+SPARE_TIES = {"CLK": "sg13g2_tielo", "D": "sg13g2_tielo", "SCD": "sg13g2_tielo", "SCE": "sg13g2_tielo",
+              "RESET_B": "sg13g2_tiehi"}
 
 
 class NetlistError(Exception):
@@ -38,6 +40,7 @@ class Module:
         self.directions = {}
         self.widths = {}
         self.instances = []
+        self.assigned = set()
         self.sequential = False
 
 
@@ -88,7 +91,12 @@ def parse_module(stream, position):
                 and stream[position + 2][1] == "(":
             position = parse_instance(stream, position, module)
         else:
+            start = position
             position = skip_statement(stream, position)
+            # nets joined by an assign are never taken for open
+            if value == "assign":
+                module.assigned.update(item for kind, item in stream[start + 1:position]
+                                       if kind in ("name", "escaped"))
 
 
 def skip_statement(stream, position):
@@ -183,6 +191,8 @@ def parse_instance(stream, position, module):
 def pin_bits(library, cell, pin, nets):
     # one (pin bit name, net) pair per bit, pin bits named like nets
     model = library.get(cell)
+    if not nets:
+        return []
     if len(nets) == 1 and (model is None or pin not in model.widths):
         return [(pin, nets[0])]
     if model is None or pin not in model.widths:
@@ -202,6 +212,7 @@ class Level:
         self.inputs = {}
         self.drivers = {}
         self.cells = {}
+        self.pins = defaultdict(int)
         for cell, name, pins in module.instances:
             if cell not in library:
                 raise NetlistError(f"{module.name}: no model for cell {cell} ({name})")
@@ -213,6 +224,7 @@ class Level:
                 if pin not in model.directions:
                     raise NetlistError(f"{module.name}: cell {cell} has no pin {pin} ({name})")
                 for bit, net in pin_bits(library, cell, pin, nets):
+                    self.pins[net] += 1
                     if model.directions[pin] == "output":
                         outputs[bit] = net
                         self.drivers[net] = name
@@ -240,6 +252,25 @@ class Level:
                 net = self.inputs[name].get("CLK")
             else:
                 return None
+        return None
+
+    def spare_fault(self, name):
+        # why a spare flop counts as a flop in use, or None while it is idle
+        for pin, tie in SPARE_TIES.items():
+            net = self.inputs[name].get(pin)
+            if net is None:
+                return f"{pin} open"
+            driver = self.drivers.get(net)
+            if driver is None or not driver.startswith("spare_") or self.cells[driver] != tie:
+                return f"{pin} on {net}, not on a spare {tie}"
+        for pin in ("Q", "Q_N"):
+            net = self.outputs[name].get(pin)
+            if net is None:
+                continue
+            port = net.split("[")[0]
+            if self.pins[net] > 1 or port in self.module.directions or net in self.module.assigned \
+                    or port in self.module.assigned:
+                return f"{pin} drives {net}"
         return None
 
     def is_scan_flop(self, name):
@@ -448,14 +479,20 @@ def check_coverage(level, chains, label, problems):
             latches.append(name)
         else:
             flops.append(name)
+    spares = {name: level.spare_fault(name) for name in flops if name.startswith("spare_")}
+    idle = {name for name, fault in spares.items() if fault is None}
     scan = [name for name in flops if level.is_scan_flop(name)]
-    plain = [name for name in flops if not level.is_scan_flop(name)]
-    off = [name for name in scan if on_chain.get(name, 0) == 0]
+    plain = [name for name in flops if not level.is_scan_flop(name) and name not in idle]
+    off = [name for name in scan if on_chain.get(name, 0) == 0 and name not in idle]
     twice = [name for name, count in on_chain.items() if count > 1]
     loose = [name for name in latches if name not in lockups]
     print(f"{label}: {counted(len(scan), 'scan flop')}, {sum(on_chain.values())} on chains, {len(off)} on none, "
           f"{counted(len(plain), 'flop')} without scan, {counted(len(latches), 'latch')} "
           f"({len(loose)} off the chains)")
+    print(f"{label}: {len(idle)} spare flops exempted")
+    for name, fault in sorted(spares.items()):
+        if fault is not None:
+            print(f"{label}: spare flop {name} is judged as a flop in use: {fault}")
     if off:
         problems.append(f"{label}: {len(off)} scan flops on no chain, first {off[0]}")
     if twice:
@@ -464,7 +501,7 @@ def check_coverage(level, chains, label, problems):
         problems.append(f"{label}: {len(plain)} flops without scan, first {plain[0]}")
     if loose:
         problems.append(f"{label}: {len(loose)} latches on no chain, first {loose[0]}")
-    return len(scan)
+    return len(scan), len(idle & set(scan))
 
 
 def describe(parity):
@@ -506,7 +543,7 @@ def main():
             print(f"{partition.name} chain {bit}: {counted(chain.length, 'flop')} ({trees}), "
                   f"{counted(chain.lockup_count, 'lockup latch')}, tree changes: {', '.join(crossings) or 'none'}, "
                   f"{describe(chain.parity)}")
-        line_flops = check_coverage(line, partition_chains.values(), partition.name, problems)
+        line_flops, line_idle = check_coverage(line, partition_chains.values(), partition.name, problems)
 
         # chains from the top ports
         top_chains = []
@@ -528,7 +565,7 @@ def main():
             top_chains.append((int(bit), chain))
             print(f"chain {bit}: {start} -> {chain.end}, {counted(chain.length, 'flop')}, "
                   f"{counted(chain.lockup_count, 'lockup latch')}, {describe(chain.parity)} ({where})")
-        top_flops = check_coverage(chip, [chain for _, chain in top_chains], top.name, problems)
+        top_flops, top_idle = check_coverage(chip, [chain for _, chain in top_chains], top.name, problems)
 
         instances = [name for cell, name, pins in top.instances if cell == partition.name]
         for instance in instances:
@@ -538,12 +575,13 @@ def main():
         through = sum(len(entered[instance]) for instance in instances)
         on_chains = sum(chain.length for _, chain in top_chains)
         in_netlists = top_flops + len(instances) * line_flops
+        idle = top_idle + len(instances) * line_idle
         print(f"chains: {len(top_chains)}, {through} through {len(instances)} partitions and "
               f"{len(top_chains) - through} in the top alone")
         print(f"scan flops: {in_netlists} in the netlists ({top_flops} in the top, {line_flops} in each "
-              f"partition), {on_chains} on the chains")
-        if on_chains != in_netlists:
-            problems.append(f"{in_netlists} scan flops in the netlists but {on_chains} on the chains")
+              f"partition), {on_chains} on the chains" + (f", {idle} idle spares aside" if idle else ""))
+        if on_chains != in_netlists - idle:
+            problems.append(f"{in_netlists - idle} scan flops in the netlists but {on_chains} on the chains")
         if len(top_chains) != arguments.chains:
             problems.append(f"{len(top_chains)} chains found, {arguments.chains} expected")
     except (NetlistError, OSError, ValueError, IndexError) as error:
