@@ -173,7 +173,45 @@ foreach finding [setup_findings -no_input_delay] {
     lappend setup_findings $finding
   }
 }
-lappend setup_findings {*}[setup_findings -no_output_delay -no_clock -unconstrained_endpoints -loops -generated_clocks]
+# An idle spare flop has no clock, so its clock pin is reported unclocked. It is left out only
+# while CLK, D, SCD and SCE are on a spare tielo, RESET_B on a spare tiehi and its outputs open.
+proc idle_spare_flop {cell} {
+  if {![string match spare_* [lindex [split $cell /] end]]} {
+    return 0
+  }
+  foreach {pin tie} {CLK sg13g2_tielo D sg13g2_tielo SCD sg13g2_tielo SCE sg13g2_tielo RESET_B sg13g2_tiehi} {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $cell/$pin]]
+    if {![llength $net]} {
+      return 0
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      return 0
+    }
+    set driver [get_cells -of_objects $drivers]
+    if {![string match spare_* [lindex [split [get_full_name $driver] /] end]] || [get_property $driver ref_name] ne $tie} {
+      return 0
+    }
+  }
+  foreach pin {Q Q_N} {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $cell/$pin]]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] > 1} {
+      return 0
+    }
+  }
+  return 1
+}
+set exempted 0
+foreach finding [setup_findings -no_output_delay -no_clock -unconstrained_endpoints -loops -generated_clocks] {
+  lassign $finding heading item
+  if {[string match "*unclocked register/latch pins*" $heading] && [string match */CLK $item]
+      && [idle_spare_flop [string range $item 0 end-4]]} {
+    incr exempted
+  } else {
+    lappend setup_findings $finding
+  }
+}
+puts "flat timing $mode $corner: $exempted spare flops exempted"
 set channel [open $reports/check_setup_findings.txt w]
 foreach finding $setup_findings {
   puts $channel [join $finding "  "]

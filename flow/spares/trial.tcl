@@ -147,24 +147,29 @@ foreach flop $flops {
   attach $flop CLK $clock_net
 }
 
-# reset: a new leaf beside the register's own, or a new branch and leaf where that branch is full
+# reset: a new leaf beside the register's own, or a new branch and leaf on the nearest net up the
+# tree with a free load, since most leaf and branch nets are full
 set reset_leaf [pin_net $first RESET_B]
-set reset_branch [driver_input $reset_leaf]
 set reset_buffer [spare $group leaf_1]
-if {$reset_branch ne "NULL" && [net_loads $reset_branch] < $max_fanout} {
-  attach $reset_buffer A $reset_branch
-  puts "trial: reset leaf on [$reset_branch getName], beside [$reset_leaf getName]"
+set source [driver_input $reset_leaf]
+set depth 1
+while {$source ne "NULL" && [net_loads $source] >= $max_fanout} {
+  set source [driver_input $source]
+  incr depth
+}
+if {$source eq "NULL"} {
+  error "no free load up the reset tree of [$first getName]"
+}
+if {$depth == 1} {
+  attach $reset_buffer A $source
+  puts "trial: reset leaf on [$source getName], beside [$reset_leaf getName]"
 } else {
-  set reset_trunk [expr {$reset_branch eq "NULL" ? "NULL" : [driver_input $reset_branch]}]
-  if {$reset_trunk eq "NULL" || [net_loads $reset_trunk] >= $max_fanout} {
-    error "no free load on the reset nets of [$first getName]"
-  }
   set branch_buffer [spare $group branch_0]
-  attach $branch_buffer A $reset_trunk
+  attach $branch_buffer A $source
   set branch_net [new_net reset_branch]
   attach $branch_buffer X $branch_net
   attach $reset_buffer A $branch_net
-  puts "trial: reset branch and leaf on [$reset_trunk getName]"
+  puts "trial: reset branch and leaf on [$source getName], $depth levels above [$reset_leaf getName]"
 }
 set reset_net [new_net reset]
 attach $reset_buffer X $reset_net
