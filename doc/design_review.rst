@@ -326,3 +326,73 @@ interface, the register hub and the output stage.
      - ``ID`` reads 0x5643_0002 in release 1.1.
      - testbench reads of ``ID`` in every run
 
+
+Findings on the release 1.2 plan
+--------------------------------
+
+Release 1.2 adds groups of spare cells to both levels by ECO on the routed
+partition of release 1.0 and the routed top of release 1.1. The plan was
+reviewed against the 1.1 ECO record, its sign-off configuration and the
+project's scan, floorplan and reset-tree scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - What the design does
+     - Covered by
+   * - S1
+     - Spare scan flops stay off the chains, so the chain trace reports some
+       60 scan flops on no chain and the floorplan check's chain cover fails
+       at both levels.
+     - serious
+     - The chain trace, the chain cover, the reset-tree check and the flat
+       timing check leave out a ``spare_*`` flop only while its clock, data,
+       scan and reset pins are on tie cells of a spare group and its outputs
+       are open, and print how many they left out. A spare flop in use is
+       judged like any other flop.
+     - ``make spares-checks`` on both levels (62 and 90 flops left out),
+       ``make spare-bad-checks`` and ``make spares-flat-bad``, where one
+       spare flop's clock or data is on a live net and every check fails
+   * - S2
+     - Sign-off counts an added flop in the clock-tree item of the frozen
+       check even with its clock tied, so ``frozen`` fails at the partition,
+       and the top then fails ``levels``.
+     - serious
+     - ``spare_*`` is excepted in both levels' frozen tables, with the
+       reason.
+     - frozen check of both levels, which notes the 62 and 90 allowed
+       changes
+   * - S3
+     - Nearly every reset leaf and branch net is full, the nearest free
+       scan-enable load lay 728 um away in 1.1, and a change near an SRAM
+       input needs hold padding. A group with one buffer and no delay cell
+       or diode cannot hook up two flops, and a metal-only change cannot add
+       a diode.
+     - serious
+     - Each group holds two leaf buffers, one branch buffer, a scan-enable
+       inverter, two delay cells (four near an SRAM pin edge) and two
+       antenna diodes. ``make spare-hookup`` lists the nearest clock, reset
+       and scan-enable tree nets with a free load for every group.
+     - readiness trial on both levels (``make spares-trial-checks``)
+   * - S4
+     - With the member alarm clear sweep moved into the main testbench, the
+       1.1 testbench patch no longer applies or declares the task twice, and
+       the partition's seven runs are close to their 40 s limit.
+     - serious
+     - The 1.1 patch is made again without the sweep in the same change, and
+       both levels of release 1.0 are signed off again with the new
+       testbench.
+     - ``make eco-sources`` and the bench of every level on a clean checkout
+   * - S5
+     - Against the patched synthesis of release 1.1, four registers of the
+       FCS check stay undecided at every patience, so ``equiv`` fails for a
+       change that adds only idle cells.
+     - serious
+     - The top's equivalence runs against the routed netlist of release 1.1,
+       whose function release 1.2 keeps, and the RTL check against the
+       patched RTL. The size check holds with that netlist.
+     - ``equiv``, ``rtl`` and ``size`` of the 1.2 top's whole run

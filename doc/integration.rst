@@ -71,6 +71,20 @@ those of release 1.0, so a floorplan built on the 1.0 abstract takes the 1.1
 abstract unchanged. The only difference seen at the ports is the register map
 (``ID`` and ``OCTETS_GOOD``, see the interface description).
 
+Release 1.2 views
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds groups of spare cells to both levels by ECO, on the routed
+partition of release 1.0 and the routed top of release 1.1, and changes
+nothing else. ``make spares-handoff`` writes the views of both levels to
+``build/spares/handoff/`` with their SHA-256 sums, named as in the table
+above. The partition's abstract is byte for byte that of release 1.0, and the
+top keeps the ports, pins, outline and abstract of releases 1.0 and 1.1, so a
+floorplan built on either takes the 1.2 abstract unchanged. The partition's
+timing views differ from release 1.0's by a few picoseconds on some input
+constraints (see the release 1.2 record), and the top of release 1.2 is timed
+with them.
+
 Figures that rest on the SRAM's Liberty views are estimates in the sense of
 the macro's datasheet. This covers every timing figure of a path into or out
 of an SRAM and the partition's power. The SRAM has slow, typical and fast
@@ -157,3 +171,67 @@ gate. In functional use both pins must be tied to 0. A chain passes from one
 clock tree to another only through a lockup latch.
 
 The SRAMs' BIST ports are tied inactive, and ``A_DLY`` is tied to 1.
+
+Metal-only changes
+------------------
+
+From release 1.2 on, each level holds groups of spare cells for changes in
+the metal layers alone: 31 groups in the partition and 45 in the top. Every
+logic cell, tree buffer and repeater lies within 200 um of a group's centre.
+A group holds these cells, named ``spare_GG_KIND_N`` with ``GG`` the group
+number:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Kind
+     - Cell
+     - Use
+   * - ``flop_0``, ``flop_1``
+     - ``sg13g2_sdfrbp_1``
+     - scan flops with asynchronous reset, the level's most common flop
+   * - ``nand2_0`` to ``nand2_3``, ``nor2_0``, ``nor2_1``, ``aoi21_0``,
+       ``oai21_0``, ``inv_0``, ``inv_1``, ``xor2_0``, ``mux2_0``
+     - ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``, ``inv_1``,
+       ``xor2_1``, ``mux2_1``
+     - logic of the change
+   * - ``leaf_0``, ``leaf_1``
+     - ``sg13g2_buf_4``
+     - new clock or reset leaf, the strength of the trees' leaves
+   * - ``branch_0``
+     - ``sg13g2_buf_8``
+     - new reset branch, where the leaf and branch nets nearby are full
+   * - ``scan_inv_0``
+     - ``sg13g2_inv_1``
+     - scan-enable leaf, the kind of the inverting scan-enable leaves
+   * - ``delay_0``, ``delay_1`` (to ``delay_3`` near SRAM pins)
+     - ``sg13g2_dlygate4sd3_1``
+     - hold padding, about 0.25 ns needed at an SRAM input
+   * - ``diode_0``, ``diode_1``
+     - ``sg13g2_antennanp``
+     - antenna diodes for the change's longer nets
+   * - ``tielo_0`` to ``tielo_5``, ``tiehi_0``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - ties, on nets ``spare_GG_tielo_net_N`` and ``spare_GG_tiehi_net_0``
+
+Every input of a spare is on a tie net of its group, at most 8 pins a net:
+``RESET_B`` of the flops on the tiehi net, every other input, the flops'
+clocks included, on a tielo net. Outputs are open. Spares are ``dont_touch``
+and on no scan chain. A change disconnects the pins it needs from their tie
+net and connects them to released nets, so it routes new metal only. The
+scan, reset-tree and flat timing checks leave a spare flop out only while it
+is in this idle state, so a spare flop put to use must get a clock, a reset
+and a place in a chain.
+
+Most leaf and branch nets of the released reset trees already carry 8 loads,
+so a spare flop usually takes its reset through ``leaf_1``, and often through
+``branch_0`` too, from the nearest net up the tree with a free load. Clock
+leaves hang beside the leaf of a neighbouring register, on the net that
+drives that leaf, which keeps the new flops at the depth of the released
+ones. ``make spare-hookup`` lists, for each group, the nearest clock, reset
+and scan-enable tree nets at leaf depth with a free load and their distance
+(``build/spare_checks/hookup_LEVEL.csv``), and
+``doc/spares/`` holds that list as of release 1.2. ``make spares-trial``
+makes a practice change of two flops and five gates in one group of each
+level, hooked up this way, and ``make spares-trial-checks`` signs it off.
