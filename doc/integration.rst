@@ -225,8 +225,10 @@ is in this idle state, so a spare flop put to use must get a clock, a reset
 and a place in a chain.
 
 Most leaf and branch nets of the released reset trees already carry 8 loads,
-so a spare flop usually takes its reset through ``leaf_1``, and often through
-``branch_0`` too, from the nearest net up the tree with a free load. Clock
+so a spare flop usually takes its reset through ``leaf_1`` from the nearest
+net up the tree with a free load, a level or more above its neighbours'
+leaves. A buffer in a reset tree must drive at least two loads, so
+``branch_0`` serves a change of more flops than one leaf takes. Clock
 leaves hang beside the leaf of a neighbouring register, on the net that
 drives that leaf, which keeps the new flops at the depth of the released
 ones. ``make spare-hookup`` lists, for each group, the nearest clock, reset

@@ -147,8 +147,9 @@ foreach flop $flops {
   attach $flop CLK $clock_net
 }
 
-# reset: a new leaf beside the register's own, or a new branch and leaf on the nearest net up the
-# tree with a free load, since most leaf and branch nets are full
+# reset: a new leaf on the nearest net up the register's tree with a free load, since most leaf
+# and branch nets are full. A buffer of a single load would be a chain in the tree, so the one
+# leaf takes both flops and no branch buffer is put in front of it.
 set reset_leaf [pin_net $first RESET_B]
 set reset_buffer [spare $group leaf_1]
 set source [driver_input $reset_leaf]
@@ -160,17 +161,8 @@ while {$source ne "NULL" && [net_loads $source] >= $max_fanout} {
 if {$source eq "NULL"} {
   error "no free load up the reset tree of [$first getName]"
 }
-if {$depth == 1} {
-  attach $reset_buffer A $source
-  puts "trial: reset leaf on [$source getName], beside [$reset_leaf getName]"
-} else {
-  set branch_buffer [spare $group branch_0]
-  attach $branch_buffer A $source
-  set branch_net [new_net reset_branch]
-  attach $branch_buffer X $branch_net
-  attach $reset_buffer A $branch_net
-  puts "trial: reset branch and leaf on [$source getName], $depth levels above [$reset_leaf getName]"
-}
+attach $reset_buffer A $source
+puts "trial: reset leaf on [$source getName], $depth levels above [$reset_leaf getName]"
 set reset_net [new_net reset]
 attach $reset_buffer X $reset_net
 foreach flop $flops {
