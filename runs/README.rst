@@ -423,3 +423,14 @@ failing test, named in its record.
      - 510 cells added, 1,128 nets rerouted, 105.32 mW
      - ``closing-run-1-1``
 
+   * - release 1.2 spares, partition
+     - 8e2a689
+     - partition with spares
+     - whole sign-off run, SIGNOFF FAIL on rebuilt and record (rows recorded after)
+     - +0.691
+     - 0
+     - +0.061
+     - incremental
+     - 0 router, 0 deck (3,240 s), LVS clean
+     - 31 groups, 845 cells added, 451 nets rerouted, 52.3%, 20.38 mW
+     - ``spares-1-2``

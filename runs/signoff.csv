@@ -27,6 +27,20 @@ vcatrx_line,setup_slack_ns,0.692394
 vcatrx_line,synth_cells,22922
 vcatrx_line,timed_endpoints,32108
 vcatrx_line,wire_length_um,3.11736e+06
+vcatrx_line_spares,bench_destuffer_bytes_per_cycle,12
+vcatrx_line_spares,cell_area_um2,663927
+vcatrx_line_spares,core_area_um2,2.34142e+06
+vcatrx_line_spares,die_area_um2,2.35088e+06
+vcatrx_line_spares,excepted_endpoints,112
+vcatrx_line_spares,exceptions,12
+vcatrx_line_spares,hold_slack_ns,0.061181
+vcatrx_line_spares,max_delays_ns,9.6
+vcatrx_line_spares,period_ns,9.645
+vcatrx_line_spares,power_mw,20.3825
+vcatrx_line_spares,setup_slack_ns,0.690707
+vcatrx_line_spares,synth_cells,22922
+vcatrx_line_spares,timed_endpoints,32108
+vcatrx_line_spares,wire_length_um,3.12895e+06
 vcatrx_octets_good,bench_destuffer_bytes_per_cycle,12
 vcatrx_octets_good,cell_area_um2,676980
 vcatrx_octets_good,core_area_um2,3.81033e+06
