@@ -434,3 +434,14 @@ failing test, named in its record.
      - 0 router, 0 deck (3,240 s), LVS clean
      - 31 groups, 845 cells added, 451 nets rerouted, 52.3%, 20.38 mW
      - ``spares-1-2``
+   * - release 1.2 readiness trial
+     - 8e2a689
+     - partition and top with spares
+     - sign-off of the logic, timing and layout groups, own scan and reset-tree checks
+     - as 1.2
+     - 0
+     - as 1.2
+     - incremental, 22 nets a level
+     - 0 router
+     - 2 flops and 5 gates a level, metal only; frozen, clocks, slack, antenna pass
+     - ``spares-1-2``

@@ -55,3 +55,17 @@ vcatrx_octets_good,setup_slack_ns,0.367314
 vcatrx_octets_good,synth_cells,25601
 vcatrx_octets_good,timed_endpoints,30990
 vcatrx_octets_good,wire_length_um,4.79127e+06
+vcatrx_spares,bench_destuffer_bytes_per_cycle,12
+vcatrx_spares,cell_area_um2,694779
+vcatrx_spares,core_area_um2,3.81033e+06
+vcatrx_spares,die_area_um2,1.33649e+07
+vcatrx_spares,excepted_endpoints,212
+vcatrx_spares,exceptions,12
+vcatrx_spares,hold_slack_ns,0.094014
+vcatrx_spares,max_delays_ns,9.6
+vcatrx_spares,period_ns,9.645
+vcatrx_spares,power_mw,105.345
+vcatrx_spares,setup_slack_ns,0.365965
+vcatrx_spares,synth_cells,35181
+vcatrx_spares,timed_endpoints,30990
+vcatrx_spares,wire_length_um,4.80846e+06
