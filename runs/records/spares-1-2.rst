@@ -1,0 +1,261 @@
+Release 1.2: spare groups on both levels
+========================================
+
+Release 1.2 adds groups of spare cells to the routed partition of release 1.0 and to the routed
+top of release 1.1, by the stages in ``flow/spares/`` (``make spares``). This record gives the
+plan of the groups, what the stages did, the timing before and after, the readiness trial and
+what failed on the way. The figures are from the build of commit 8e2a689: the partition's whole sign-off
+run, the top's whole run (whose DRC had not ended when this was written), the top's runs of its
+frozen and figure checks, and the own checks, each run on its own.
+
+Plan of the groups
+------------------
+
+A group holds the logic of a typical small change and what it takes to hook it up: two
+``sg13g2_sdfrbp_1`` (the level's most common flop, 5,402 of the partition's flops), four
+NAND2, two NOR2, one AOI21, one OAI21, two inverters, one XOR2 and one MUX2, then two
+``sg13g2_buf_4`` (the clock and reset leaves' cell), one ``sg13g2_buf_8`` (the reset branches'),
+one ``sg13g2_inv_1`` (the inverting scan-enable leaves'), two ``sg13g2_dlygate4sd3_1`` (the hold
+repair's cell) and two ``sg13g2_antennanp``. The mix is the plan's, unchanged. Its 22 cells have
+41 inputs to tie low and 2 (``RESET_B``) to tie high, which take six tielo cells and one tiehi
+at 8 pins each: 29 cells and 395.5 um2 a group. Groups within 100 um of an SRAM macro take two
+more delay cells.
+
+The count is about 4% of the level's synthesized cells: 0.04 x 22,922 / 29 = 31.6, so 31 groups
+in the partition, and 0.04 x 25,436 / 29 = 35.1, so 35 in the top. Groups are placed for
+coverage first, and the top needs 45 for it, so the top has 45 and none in proportion to the
+logic. The ceilings of the goals follow from the plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - goal
+     - partition
+     - top
+   * - cells added
+     - 31 groups of at most 31 cells: 961
+     - 45 groups of 29 cells (no SRAM at the top): 1,305
+   * - nets rerouted
+     - 217 tie nets, and at most one released net moved for each tied pin (43 a group): 1,558
+     - 315 tie nets and 45 x 43: 2,250
+   * - cells moved, removed
+     - 0, 0
+     - 0, 0
+
+Placement
+---------
+
+Every logic cell, tree buffer and repeater is a target. Targets are binned at 20 um, and a bin
+whose 100 um neighbourhood holds filler of three times a group's area (four times at the top,
+whose centre is denser) is a candidate place. Groups are chosen greedily, each covering the most
+targets not yet within 175 um (185 um at the top), which leaves room for the spread of a group's
+cells around its place. Under the partition's north SRAMs no filler lies within 160 um of the
+band's edge, so the cells there are covered by one group at 165 um from a place with less filler
+around it. The remaining partition groups go to the coverage groups' shares of the logic by
+highest average, at the centres of equal parts of those shares.
+
+Each spare then goes into the nearest run of abutting filler with room for it, widest cells
+first, and the fillers under it are removed, so that the legalizer, run with every released cell
+locked, moves nothing. The gaps are filled again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - partition
+     - top
+   * - targets
+     - 31,423 cells
+     - 34,883 cells
+   * - groups (coverage + proportional)
+     - 31 (27 + 4), 4 near SRAM pins
+     - 45 (45 + 0)
+   * - spare cells
+     - 907
+     - 1,305
+   * - fillers removed
+     - 1,273
+     - 1,760
+   * - spread of a group's cells from its centre
+     - at most 72.9 um
+     - at most 133.6 um (group 09, under the AXI4-Stream pins)
+   * - farthest target from a group's centre
+     - 188.3 um (``make spare-distance``)
+     - 196.0 um
+   * - 95th percentile of that distance
+     - 152.5 um
+     - 164.8 um
+   * - utilization (floorplan check, limit 52.5%)
+     - 51.8% before, 52.3% after
+     - not limited
+   * - keep-out, channels
+     - no spare in either partial blockage
+     - no spare in the keep-out or the three channels
+
+``make spare-hookup`` finds a clock leaf with a free load within 219.5 um of every partition
+group and within 1,476.5 um at the top, where the groups along the repeater row above the
+partitions are far from any register. Reset leaves with a free load are scarce: 10 of 535 in the
+partition and 9 of 428 at the top.
+
+Routing
+-------
+
+The spares connect to their tie nets alone, which are routed incrementally and in detail. The
+router also moves released wires where they shut a spare's pins in. An attempt to hold every
+released wire as special wiring, so that only the tie nets would be routed, left 214 spare pins
+without an access point, and keeping spares clear of the wires of the clock nets and the port
+cones moved as many released nets (224) while spreading the groups, so neither was kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - partition
+     - top
+   * - tie nets
+     - 217
+     - 315
+   * - nets rerouted (sign-off, tie nets included)
+     - 451 (ceiling 1,558)
+     - 676 (ceiling 2,250)
+   * - cells added (sign-off, antenna diodes not counted)
+     - 845 (ceiling 961)
+     - 1,215 (ceiling 1,305)
+   * - cells moved, removed
+     - 0, 0
+     - 0, 0
+   * - router violations, antenna violations
+     - 0, 0
+     - 0, 0
+
+Timing before and after
+-----------------------
+
+Sign-off slack in ns, release 1.0 partition against release 1.2 (whole runs) and release 1.1
+top (run of fb50e70) against release 1.2 (the top's figure run on 8e2a689). Power moves from
+20.38 to 20.38 mW in the partition and from 105.32 to 105.35 mW at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 19 19
+
+   * - mode, corner
+     - partition setup
+     - partition hold
+     - top setup
+     - top hold
+   * - func, slow
+     - +0.692 / +0.691
+     - +0.239 / +0.240
+     - +0.367 / +0.366
+     - +0.280 / +0.280
+   * - func, typical
+     - +3.282 / +3.282
+     - +0.149 / +0.148
+     - +2.366 / +2.366
+     - +0.168 / +0.169
+   * - func, fast
+     - +3.926 / +3.925
+     - +0.062 / +0.061
+     - +3.245 / +3.244
+     - +0.093 / +0.094
+   * - shift, slow
+     - +17.595 / +17.595
+     - +0.239 / +0.240
+     - +18.183 / +18.183
+     - +0.280 / +0.280
+   * - shift, typical
+     - +18.070 / +18.070
+     - +0.149 / +0.148
+     - +18.421 / +18.421
+     - +0.168 / +0.169
+   * - shift, fast
+     - +18.330 / +18.330
+     - +0.062 / +0.061
+     - +18.563 / +18.563
+     - +0.093 / +0.094
+
+The partition's timing views come out within 1% of release 1.0's except for some input
+constraints. Sign-off's comparison (``rebuilt``, 1% or 0.5 ps) finds 72 entries of the slow
+view, 57 of the typical and 32 of the fast beyond it, the largest 4.4 ps on the setup
+and hold of ``req_column`` and ``cfg`` inputs. The clock latency arcs at the clock pins move by
+at most 1.6 ps (0.1%), so the top keeps the balance it was built on. The LEF is byte for byte
+release 1.0's. The partition stays open on this item (``vcatrx_line_spares:rebuilt``).
+
+.. code-block:: text
+
+   FAIL  rebuilt      1 of 4 items passed
+     pass build/pnr/vcatrx_line/vcatrx_line.lef: equals build/spares/pnr/vcatrx_line/vcatrx_line.lef
+     fail build/pnr/vcatrx_line/vcatrx_line_slow_1p08V_125C.lib: 72 entries differ ...:
+          vcatrx_line/bus/cfg_addr[5]/timing/rise_constraint/values (0.02841 against 0.02931) ...
+
+Readiness trial
+---------------
+
+``make spares-trial`` makes a practice metal-only change on each 1.2 level, and
+``make spares-trial-checks`` signs it off. Two flops and five gates of the group nearest to a
+released register sample two bits of it and of its nearest neighbour. The flops take their clock
+from the group's ``leaf_0``, hung on the net that drives the register's own clock leaf, their
+reset from ``leaf_1`` on the nearest net up the register's reset tree with a free load, and
+their scan enable from ``scan_inv_0`` on the input of the nearest inverting scan-enable leaf.
+They join the register's chain right behind it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - partition (``u_stage``)
+     - top (``u_reg_hub``)
+   * - register, group
+     - ``u_stage.g_macro[2].pending_address[2][7]``, group 19 at 21.1 um
+     - ``u_reg_hub.counter[94]``, group 44 at 12.3 um
+   * - clock
+     - ``clknet_6_8__f_core_clk``, beside ``clknet_leaf_122_core_clk``
+     - ``clknet_15_5__f_core_clk``, beside ``clknet_leaf_137_core_clk``
+   * - reset
+     - 2 levels above the register's leaf net
+     - 3 levels above
+   * - scan enable
+     - inverter on a leaf's input 20.4 um away
+     - 15.8 um away
+   * - nets routed, antenna violations
+     - 22, 0
+     - 22, 0
+   * - sign-off, logic, timing and layout groups
+     - SIGNOFF PARTIAL, all 21 checks run passed, frozen (``base_layers``), clocks, slack and antenna among them
+     - SIGNOFF FAIL, 18 passed, frozen (``base_layers``), clocks, slack and antenna among them; failed ``equiv``, ``parasitics``, ``electrical``
+   * - scan flush, all ten chains
+     - pass, both levels together: chains 1, 3, 5 and 7 (one in each partition) and chain 8 (the top) gain 2 flops each, 10 in all
+     -
+   * - reset trees
+     - pass
+     - pass
+
+The top's ``equiv`` fails because the trial moves the scan input of ``u_reg_hub.counter[95]``,
+and the top compares scan with the routed 1.1 netlist. Its ``parasitics`` and ``electrical``
+fail on the 164 drop ports, the two ``tool:`` rows of every top, which the pending list keys to
+the released levels' names.
+
+The trial showed that the group's branch buffer cannot be put in front of a single new leaf: a
+buffer of one load is a chain, which the reset-tree check rejects (its first version failed
+``tree _21894_ ... at most 2 in a chain``). The new leaf therefore hangs on the nearest net with
+a free load, a level or two above its neighbours', and drives both flops; the branch buffer
+serves a change of more flops than a leaf takes. The mix needed no other change: hold was met
+without the delay cells and routing without the diodes.
+
+What failed on the way
+----------------------
+
+- The first placement tied only inputs of sig type signal, so the 62 flop clock pins of the
+  partition stayed open. Clock pins are now tied low with the rest.
+- The first stage placed groups by removing filler near their place and legalizing; cells then
+  moved up to 367 um where the freed area was fragmented. Placing into runs of filler ended it.
+- The flat timing check counted the 338 spare flops of both levels as unclocked registers. It now
+  leaves out an idle spare flop, and fails on a copy where one spare's data is on a live net.
+- A check build run from another folder rewrote the partition's stage hashes of release 1.0,
+  since they include absolute paths, and its layout was rebuilt in the main build. The final DEF
+  came out byte for byte equal (SHA-256 ``f03816b7...``), as ``make release-defs`` confirms.

@@ -21,8 +21,8 @@ the routed DEF files (`make layout-pictures`) and scaled down.
 
 ## Status
 
-Release 1.1 (the octet count, by a functional ECO) is described in its own section below.
-The status and figures here are those of release 1.0.
+Release 1.1 (the octet count, by a functional ECO) and release 1.2 (spare cells on both levels)
+are described in their own sections below. The status and figures here are those of release 1.0.
 
 One `make -j4 signoff` ran end to end on a clean checkout of commit 82f9ca1 (record
 `runs/records/closing-run.rst`, 219 minutes). Its verdicts:
@@ -42,9 +42,13 @@ manifest only.
 
 Open, each in `signoff/pending` with its figure and reason:
 
-- `vcatrx:mutants:all`: the top's draw catches 25 of 30 over all modules after three rounds of
-  tests (85% needed); control logic catches 16 of 20. Of the five survivors, two are shown
-  equivalent at the ports by a model and three only argued (`runs/records/mutants-4.rst`).
+- `vcatrx:mutants:all` was open in that run: the top's draw caught 25 of 30 over all modules
+  (85% needed). Release 1.2 moved the sweep of a member alarm clear against a line reset from the
+  1.1 testbench patch into the main testbench, where it catches mutant 17, so the draw now
+  catches 26 of 30 (86.7%) and control logic 16 of 20 (an `--only mutants` run of the top on the
+  testbench of a2d99fb), and the row is removed. Survivors 0 and 21 are shown equivalent at the
+  ports by a model, and 10 and 12 only argued (`runs/records/mutants-4.rst`). No whole run of
+  release 1.0 with the new testbench has been made yet.
 - `vcatrx:electrical:port_buffers` and `vcatrx:parasitics:*` (`tool:`): sign-off reads each
   partition by its timing view, so at the 164 drop ports, where the partitions abut the south
   edge, it finds no buffer and no wire. `make drop-buffers` stands in for both and passes.
@@ -215,6 +219,115 @@ Known weaknesses of release 1.1:
 | sky130 reference, patched RTL | byte for byte | 170 packets, 59,938 bytes, identical in RTL, IHP and sky130 | fb50e70, `make eco-checks` |
 | CI on a clean checkout | about 20 minutes | 17 min 54 s at d608242, beside a sign-off run (24 min 11 s at 931c0fe under more load) | `bash .ci/run` |
 
+## Release 1.2
+
+Release 1.2 is the base for the next tape-out. It adds groups of spare cells to both levels, so
+that a later change can be made in the metal layers alone, and changes nothing else: function,
+register map, `ID` (0x5643_0002), ports, pins, pin order and outlines stay, and no released cell
+moves. `vcatrx_line_spares` is the partition of release 1.0 with 31 groups (the LEF macro and
+module keep the name `vcatrx_line`), and `vcatrx_spares` is the top of release 1.1 with 45
+groups, reading the partition by the views of `vcatrx_line_spares`. `make spares` adds them by
+ECO on the routed databases with the stages of `flow/spares/`, which share the placement and
+routing procedures of `flow/eco/`: filler is taken out where a spare goes, every released cell
+is locked, the gaps are filled again and the tie nets are routed incrementally. Views, GDS and
+hand-off constraints follow (`make spares-handoff`). Each level has its own sign-off
+configuration (`signoff/vcatrx_line_spares.toml`, `signoff/vcatrx_spares.toml`) with a
+`[frozen]` table against its start database and goals whose ceilings the record derives. The
+record is `runs/records/spares-1-2.rst`, and `doc/integration.rst` tells how to use the spares.
+
+A group holds two scan flops, four NAND2, two NOR2, an AOI21, an OAI21, two inverters, an XOR2
+and a MUX2, the cells that hook a change to the trees (two leaf buffers, a branch buffer, a
+scan-enable inverter, two delay cells, four near SRAM pins, and two antenna diodes) and seven
+tie cells: 29 cells, each input on a tie cell of its group, named `spare_GG_KIND_N`. Groups
+are placed for coverage first, so that every logic cell, tree buffer and repeater lies within
+200 um of one. The own scan, floorplan, reset-tree and flat timing checks leave a spare flop out
+only while it is idle, and say how many they left out.
+
+![Spare groups of the top](doc/images/vcatrx_spares.png)
+
+The top's 45 groups (highlighted) along the repeater row above the partitions and in the dense
+centre; the partition's 31 are in `doc/images/vcatrx_line_spares.png` (`make spares-pictures`).
+
+### Status of release 1.2
+
+No `make signoff` has run end to end on a clean checkout of a release 1.2 commit. The figures
+below come from the build of commit 8e2a689 in the working build folder, from the whole
+sign-off runs of both new levels and the trial made on it, and from the own checks run on it
+one by one. The routed DEF files of releases 1.0 and 1.1 in that build equal their recorded
+hashes (`make release-defs`, `runs/release_defs.sha256`).
+
+- `vcatrx_line_spares`: the whole run passed 30 checks and failed `rebuilt` and `record` (the
+  figures were recorded after it). With the recorded figures and the pending row below, its
+  verdict is **SIGNOFF OPEN**, not PASS.
+- `vcatrx_spares`: the whole run on the same build passed every check that had ended when
+  this was written (28, LVS among them, and equiv against the routed 1.1 netlist), with DRC
+  still running; `levels` cannot pass while the partition is open, and the two drop-port rows
+  stay open as at every top. Its figures were recorded by a run of the figure checks alone.
+- Every own check passed on both new levels: scan flush through the ten chains, chain lengths as
+  in release 1.1, flat timing and port skew, reset trees, drop buffers, placement and floorplan,
+  kits, spare distance and free-load lists; also the four-state reset check on both routed netlists, IR sum (1.039 mV VDD, 0.894 mV VSS) and current density (0.098), and the sky130 comparison of the routed 1.2 netlists (170 packets, 59,938 bytes, identical).
+- The readiness trial passed frozen (`base_layers`), clocks, slack and antenna at both levels,
+  the scan flush with its ten extra flops and the reset trees (`make spares-trial-checks`).
+
+Release 1.2 is therefore **not signed off**. Open, each in `signoff/pending`:
+
+- `vcatrx_line_spares:rebuilt:*`: the partition's timing views are not within 1% of release
+  1.0's. The tie nets and the 234 released wires that the router moves where they shut a spare's
+  pins in shift 72 of the slow view's entries, 57 of the typical's and 32 of the fast's by more
+  than 1% and 0.5 ps, at most 4.4 ps, all setup and hold constraints of `req_column` and `cfg`
+  inputs. The LEF is equal, and the clock latency arcs move by at most 1.6 ps (0.1%). Holding
+  every released wire while routing the tie nets left 214 spare pins without access, so the
+  router is let move them.
+- `vcatrx_spares:levels:*`: follows from the partition's open item.
+- `vcatrx_spares:electrical:port_buffers` and `vcatrx_spares:parasitics:*` (`tool:`), the two
+  drop-port rows of every top, with `make drop-buffers` standing in.
+
+Known weaknesses of release 1.2:
+
+- `make signoff` runs the whole sign-off of three tops side by side, each about 3.3 hours, most
+  of it one DRC deck on one core. A top's run holds about 7 GB, and its other DRC decks several
+  GB more in their first 40 minutes; one run of the 1.2 top was killed for memory while the
+  partition's whole run, the trial's runs and other checks went beside it. `make signoff` starts
+  the third top about 40 minutes after the other two, which should keep it within the machine's
+  47 GB and end in about five hours. This is an estimate: no end-to-end run of release 1.2 has
+  been made.
+- The top needs 45 groups for coverage where about 35 were planned, and its densest group, under
+  the AXI4-Stream pins, spreads 134 um around its centre.
+- Free reset loads are scarce (10 of 535 leaf nets in the partition, 9 of 428 at the top), so a
+  spare flop takes its reset a level or more above its neighbours. The trial did so at both
+  levels and met recovery and removal.
+- The layout stages hash absolute paths: a build made from another folder that links to the
+  same layouts rewrote the partition's stage hashes and its layout was run again (the DEF came
+  out equal).
+
+| target (release 1.2) | limit | measured | run |
+|---|---|---|---|
+| ports, pins, pin order, outline, placement, clock tree | unchanged, spares excepted in the clock tree | unchanged; 62 and 90 spare flops excepted | 8e2a689, frozen of both levels |
+| cells moved, removed | 0, 0 | 0, 0 (partition); 0, 0 (top) | 8e2a689, goals |
+| cells added | 961 and 1,305, derived in the record | 845 (partition); 1,215 (top); antenna diodes are not counted | 8e2a689, goals |
+| nets rerouted | 1,558 and 2,250, derived in the record | 451 (partition); 676 (top) | 8e2a689, goals |
+| groups | about 30 and 35 | 31 and 45 (coverage) | 8e2a689, `make spares` |
+| distance of a logic cell to a group | <= 200 um | 188.3 um (95th percentile 152.5 um); top 196.0 um (164.8 um) | 8e2a689, `make spare-distance` |
+| partition utilization | <= 52.5% | 52.3% (51.8% in release 1.0) | 8e2a689, floorplan check |
+| keep-out, channels | no group | none | 8e2a689, `make spare-distance` |
+| partition LEF | equal to release 1.0's | equal | 8e2a689, rebuilt |
+| partition Liberty | within 1% | 72, 57 and 32 entries beyond 1% and 0.5 ps, at most 4.4 ps (pending) | 8e2a689, rebuilt |
+| partition clock latency at its pins | as release 1.0 | within 1.6 ps (0.1%) | 8e2a689, timing views |
+| setup, hold, partition | >= 0 | +0.691 ns (slow), +0.061 ns (fast); release 1.0: +0.692, +0.062 | 8e2a689, whole run |
+| setup, hold, top | >= 0 | +0.366 ns (slow), +0.094 ns (fast); release 1.1: +0.367, +0.093 | 8e2a689, figure run of the top |
+| flat timing, both levels | >= 0 | setup +0.424 ns, hold +0.086 ns; 338 spare flops left out | 8e2a689, `make spares-flat-timing` |
+| port skew | 0.5 ns (func) | worst +0.289 ns | 8e2a689, `make spares-port-skew` |
+| DRC, LVS | 0, clean | partition 0 (3,240 s), clean; top DRC still running, LVS clean | 8e2a689, whole runs |
+| equivalence | proved | partition equiv and rtl pass; top equiv against the routed 1.1 netlist and rtl pass | 8e2a689, whole runs |
+| size with the routed 1.1 netlist as the top's reference | at most 1.5 x 25,000 cells | 35,181 | 8e2a689, size check of the top |
+| mutants, all and control | >= 85%, 70% | partition 86.7%, 75%; top 86.7% (26 of 30), 80% | 8e2a689, whole runs |
+| scan flush | 10 chains, lengths as released | 10 pass, lengths of release 1.1 | 8e2a689, `make spares-scan-flush` |
+| spare checks fail on a bad copy | fail | trace, chain cover, reset tree, flat timing and distance each fail | 8e2a689, `make spare-bad-checks spare-bad-distance spares-flat-bad` |
+| power | | partition 20.38 mW; top 105.35 mW (105.32 in release 1.1) | 8e2a689, whole runs |
+| readiness trial | frozen, clocks, slack, antenna, scan, reset trees | all pass at both levels | 8e2a689, `make spares-trial-checks` |
+| release 1.0 and 1.1 DEF files | recorded hashes | equal | 8e2a689, `make release-defs` |
+| CI on a clean checkout | about 20 minutes | 20 min 57 s at 8e2a689, beside sign-off runs | `bash .ci/run` |
+
 ## Using it
 
 Tools needed: the `signoff` command, which is the project's sign-off, the synthesis, layout,
@@ -226,7 +339,7 @@ sky130A kits under `$PDK_ROOT`. Every result goes to `build/`.
 |---|---|
 | `bash .ci/run` | the test command: `make ci` on a clean checkout (17 minutes at 4052ba8) |
 | `make ci` | function checks of both levels with coverage and mutants, synthesis, placement of the partition with its placement and floorplan checks and equivalence, and early sign-off of the placed partition and the synthesized top |
-| `make -j4 signoff` | everything from a clean checkout: synthesis, layout of both levels to GDS, the hand-off views, then both whole sign-off runs, the rate check and every own check side by side, each into `build/signoff/steps/` |
+| `make -j4 signoff` | everything from a clean checkout: synthesis, layout of both levels to GDS and the hand-off views of releases 1.0, 1.1 and 1.2 and the readiness trial, then the whole sign-off runs of the five levels, the rate check, every own check of each release and the DEF hash check side by side, each into `build/signoff/steps/` |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `make bench` | the seven testbench runs |
 | `make model` | the Murphi models (about ten minutes, outside CI) |
@@ -240,6 +353,12 @@ sky130A kits under `$PDK_ROOT`. Every result goes to `build/`.
 | `make eco-sources`, `make eco-bench`, `make eco-bench-probe` | release 1.1: the patched copy of the sources, its seven bench runs, and the hdlc run with the hub probe that times clearing writes exactly |
 | `make eco`, `make eco-handoff` | release 1.1: the patched synthesis, the ECO stages on the released top to GDS and views, and the views in `build/eco/octets_good/handoff/` |
 | `make eco-checks`, `make eq-eco`, `make eco-picture` | release 1.1: every own check on the ECO level, the routed ECO netlist proved against the patched RTL, and the picture of the added cells |
+| `make spares`, `make spares-handoff` | release 1.2: the spare stages on the routed 1.0 partition and 1.1 top to GDS and views, and the views of both levels in `build/spares/handoff/` |
+| `make spares-checks` | release 1.2: every own check on both levels with spares, each into `build/spares/checks/steps/` |
+| `make spare-distance`, `make spare-hookup`, `make spares-hookup-doc` | release 1.2: the distance from every logic cell to its nearest group, the free clock, reset and scan-enable leaves beside each group, and those lists copied to `doc/spares/` |
+| `make spare-bad-checks`, `make spare-bad-distance`, `make spares-flat-bad`, `make release-defs-bad` | copies that the spare-aware checks and the DEF hash check must fail, and the proof that they do |
+| `make spares-trial`, `make spares-trial-checks` | the readiness trial: a practice metal-only change on each 1.2 level and its checks |
+| `make release-defs` | the routed DEF files of releases 1.0 and 1.1 against `runs/release_defs.sha256` |
 
 ## Layout of the repository
 
@@ -249,10 +368,10 @@ sky130A kits under `$PDK_ROOT`. Every result goes to `build/`.
 | `tb/` | the self-checking testbench and its reference model |
 | `model/` | Murphi models of the alignment protocol and the request pipeline |
 | `constraints/` | SDC of both levels, functional and scan shift modes |
-| `flow/` | layout stages of both levels, and the ECO stages of release 1.1 (`flow/eco/`) |
+| `flow/` | layout stages of both levels, the ECO stages of release 1.1 (`flow/eco/`) and the spare stages and readiness trial of release 1.2 (`flow/spares/`) |
 | `tools/` | everything that names the flow's tools: make rules, the synthesis scripts, equivalence jobs, versions (`tools/README.rst`) |
 | `designs/`, `signoff/` | sign-off configuration of each level, locked limits, open items |
-| `eco/` | release 1.1: the RTL and testbench patches, the logic that the ECO adds, and the make rules of the patched copy and of the own checks on the ECO level |
+| `eco/` | release 1.1 (`eco/octets_good/`): the RTL and testbench patches, the logic that the ECO adds, and the make rules of the patched copy and of the own checks on the ECO level; release 1.2 (`eco/spares/`): the make rules of the own checks, the trial's checks and the pictures |
 | `scripts/` | the project's own checks and the layout picture |
 | `doc/` | specification, interface, integration notes, port record, design review, models |
 | `runs/` | the table of runs and a record of each run that decided something |
