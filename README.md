@@ -260,12 +260,14 @@ hashes (`make release-defs`, `runs/release_defs.sha256`).
   figures were recorded after it). With the recorded figures and the pending row below, its
   verdict is **SIGNOFF OPEN**, not PASS.
 - `vcatrx_spares`: the whole run on the same build passed every check that had ended when
-  this was written (28, LVS among them, and equiv against the routed 1.1 netlist), with DRC
-  still running; `levels` cannot pass while the partition is open, and the two drop-port rows
-  stay open as at every top. Its figures were recorded by a run of the figure checks alone.
+  this was written (26, LVS among them, and equiv against the routed 1.1 netlist), with DRC
+  still running, and was open on `parasitics` and `electrical`, the two drop-port rows of every
+  top; `levels` cannot pass while the partition is open. Its figures were recorded by a run of the figure checks alone.
 - Every own check passed on both new levels: scan flush through the ten chains, chain lengths as
   in release 1.1, flat timing and port skew, reset trees, drop buffers, placement and floorplan,
-  kits, spare distance and free-load lists; also the four-state reset check on both routed netlists, IR sum (1.039 mV VDD, 0.894 mV VSS) and current density (0.098), and the sky130 comparison of the routed 1.2 netlists (170 packets, 59,938 bytes, identical).
+  kits, spare distance and free-load lists, the four-state reset check on both routed netlists,
+  IR sum (1.039 mV VDD, 0.894 mV VSS) and current density (0.098 of the limit), and the sky130
+  comparison of the routed 1.2 netlists (170 packets, 59,938 bytes, identical).
 - The readiness trial passed frozen (`base_layers`), clocks, slack and antenna at both levels,
   the scan flush with its ten extra flops and the reset trees (`make spares-trial-checks`).
 
