@@ -328,7 +328,7 @@ Known weaknesses of release 1.2:
 | power | | partition 20.38 mW; top 105.35 mW (105.32 in release 1.1) | 8e2a689, whole runs |
 | readiness trial | frozen, clocks, slack, antenna, scan, reset trees | all pass at both levels | 8e2a689, `make spares-trial-checks` |
 | release 1.0 and 1.1 DEF files | recorded hashes | equal | 8e2a689, `make release-defs` |
-| CI on a clean checkout | about 20 minutes | 20 min 57 s at 8e2a689, beside sign-off runs | `bash .ci/run` |
+| CI on a clean checkout | about 20 minutes | 15 min 54 s at a49dde0 (20 min 57 s at 8e2a689 beside sign-off runs) | `bash .ci/run` |
 
 ## Using it
 
