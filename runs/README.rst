@@ -445,3 +445,14 @@ failing test, named in its record.
      - 0 router
      - 2 flops and 5 gates a level, metal only; frozen, clocks, slack, antenna pass
      - ``spares-1-2``
+   * - release 1.2 spares, top
+     - 8e2a689
+     - top with spares
+     - whole sign-off run, SIGNOFF OPEN on the drop-port rows and levels
+     - +0.366
+     - 0
+     - +0.094
+     - incremental
+     - 0 router, 0 deck (9,837 s), LVS clean
+     - 45 groups, 1,215 cells added, 676 nets rerouted, 105.35 mW
+     - ``spares-1-2``

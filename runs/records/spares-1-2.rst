@@ -4,9 +4,11 @@ Release 1.2: spare groups on both levels
 Release 1.2 adds groups of spare cells to the routed partition of release 1.0 and to the routed
 top of release 1.1, by the stages in ``flow/spares/`` (``make spares``). This record gives the
 plan of the groups, what the stages did, the timing before and after, the readiness trial and
-what failed on the way. The figures are from the build of commit 8e2a689: the partition's whole sign-off
-run, the top's whole run (whose DRC had not ended when this was written), the top's runs of its
-frozen and figure checks, and the own checks, each run on its own.
+what failed on the way. The figures are from the build of commit 8e2a689: the whole sign-off run of each
+level, the top's runs of its frozen and figure checks, and the own checks, each run on its own.
+The partition's whole run passed 30 checks and failed ``rebuilt`` (now a pending row) and
+``record`` (recorded after it). The top's gave ``SIGNOFF OPEN vcatrx_spares (not signed off): 29
+passed; open: parasitics, electrical, levels``, with DRC 0 in 9,837 s and LVS clean.
 
 Plan of the groups
 ------------------

@@ -259,10 +259,10 @@ hashes (`make release-defs`, `runs/release_defs.sha256`).
 - `vcatrx_line_spares`: the whole run passed 30 checks and failed `rebuilt` and `record` (the
   figures were recorded after it). With the recorded figures and the pending row below, its
   verdict is **SIGNOFF OPEN**, not PASS.
-- `vcatrx_spares`: the whole run on the same build passed every check that had ended when
-  this was written (26, LVS among them, and equiv against the routed 1.1 netlist), with DRC
-  still running, and was open on `parasitics` and `electrical`, the two drop-port rows of every
-  top; `levels` cannot pass while the partition is open. Its figures were recorded by a run of the figure checks alone.
+- `vcatrx_spares`: the whole run on the same build gave **SIGNOFF OPEN** with 29 checks passed
+  (DRC 0 in 9,837 s, LVS clean, equiv against the routed 1.1 netlist, rtl, frozen, goals,
+  record, clocks, slack, mutants), open only on `parasitics` and `electrical`, the two drop-port
+  rows of every top, and on `levels`, since the partition's run is open.
 - Every own check passed on both new levels: scan flush through the ten chains, chain lengths as
   in release 1.1, flat timing and port skew, reset trees, drop buffers, placement and floorplan,
   kits, spare distance and free-load lists, the four-state reset check on both routed netlists,
@@ -319,7 +319,7 @@ Known weaknesses of release 1.2:
 | setup, hold, top | >= 0 | +0.366 ns (slow), +0.094 ns (fast); release 1.1: +0.367, +0.093 | 8e2a689, figure run of the top |
 | flat timing, both levels | >= 0 | setup +0.424 ns, hold +0.086 ns; 338 spare flops left out | 8e2a689, `make spares-flat-timing` |
 | port skew | 0.5 ns (func) | worst +0.289 ns | 8e2a689, `make spares-port-skew` |
-| DRC, LVS | 0, clean | partition 0 (3,240 s), clean; top DRC still running, LVS clean | 8e2a689, whole runs |
+| DRC, LVS | 0, clean | partition 0 (3,240 s), clean; top 0 (9,837 s), clean | 8e2a689, whole runs |
 | equivalence | proved | partition equiv and rtl pass; top equiv against the routed 1.1 netlist and rtl pass | 8e2a689, whole runs |
 | size with the routed 1.1 netlist as the top's reference | at most 1.5 x 25,000 cells | 35,181 | 8e2a689, size check of the top |
 | mutants, all and control | >= 85%, 70% | partition 86.7%, 75%; top 86.7% (26 of 30), 80% | 8e2a689, whole runs |
