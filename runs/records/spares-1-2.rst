@@ -187,6 +187,26 @@ and hold of ``req_column`` and ``cfg`` inputs. The clock latency arcs at the clo
 at most 1.6 ps (0.1%), so the top keeps the balance it was built on. The LEF is byte for byte
 release 1.0's. The partition stays open on this item (``vcatrx_line_spares:rebuilt``).
 
+Verdict lines of the two whole runs:
+
+.. code-block:: text
+
+   SIGNOFF FAIL vcatrx_line_spares (not signed off): 30 passed; failed: rebuilt, record;
+     not applicable: levels, faults
+   PASS  drc          3 of 3 items passed, 3240 s
+   PASS  frozen       7 of 7 items passed        (clock_tree: frozen.except allows 62 changes)
+   PASS  goals        6 of 6 items passed        (cells_added 845 of at most 961, nets_rerouted 451 of 1558)
+
+   SIGNOFF OPEN vcatrx_spares (not signed off): 29 passed; open: parasitics, electrical, levels;
+     not applicable: rebuilt, faults
+   PASS  drc          3 of 3 items passed, 9837 s
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       7 of 7 items passed        (clock_tree: frozen.except allows 90 changes)
+   OPEN  levels       0 of 1 items passed        (vcatrx_line: .../vcatrx_line_spares-full/report.json says FAIL)
+
+The partition's ``record`` failed because the level had no row yet; the rows were recorded by a
+run of the figure checks and committed, and ``rebuilt`` then shows as open:
+
 .. code-block:: text
 
    FAIL  rebuilt      1 of 4 items passed
@@ -244,7 +264,8 @@ the released levels' names.
 
 The trial showed that the group's branch buffer cannot be put in front of a single new leaf: a
 buffer of one load is a chain, which the reset-tree check rejects (its first version failed
-``tree _21894_ ... at most 2 in a chain``). The new leaf therefore hangs on the nearest net with
+``FAIL tree _21894_ (sg13g2_mux2_1) 4209 pins, 8 to 8 buffers, 4 to 4 ahead of the first branch,
+at most 1 in a chain after it``). The new leaf therefore hangs on the nearest net with
 a free load, a level or two above its neighbours', and drives both flops; the branch buffer
 serves a change of more flops than a leaf takes. The mix needed no other change: hold was met
 without the delay cells and routing without the diodes.
