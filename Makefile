@@ -125,12 +125,12 @@ signoff-build: synth synth-sky130 route handoff eco-handoff spares-handoff spare
 signoff-steps: $(addprefix step-,$(SIGNOFF_STEPS))
 
 # The top's levels and power items read the partition's whole run, so that run must end first.
-# The ECO level has the same partition; release 1.2 has its own. The 1.2 partition waits for the
-# 1.0 partition, so that the third top starts about 40 minutes after the other two: each top's
-# run holds about 7 GB, and its DRC decks several GB more while they run side by side at first.
+# The ECO level has the same partition; release 1.2 has its own. Both partitions run side by
+# side from the start; the 1.2 partition's run is about a quarter longer (its DRC takes longer),
+# so the third top starts some 15 minutes after the other two, and the three DRC runs, each
+# several GB beside the top's 7 GB, do not peak together.
 step-signoff-top: step-signoff-line
 step-signoff-eco: step-signoff-line
-step-signoff-line-spares: step-signoff-line
 step-signoff-top-spares: step-signoff-line-spares
 
 $(addprefix step-,$(SIGNOFF_STEPS)): step-%:

@@ -289,10 +289,10 @@ Known weaknesses of release 1.2:
 - `make signoff` runs the whole sign-off of three tops side by side, each about 3.3 hours, most
   of it one DRC deck on one core. A top's run holds about 7 GB, and its other DRC decks several
   GB more in their first 40 minutes; one run of the 1.2 top was killed for memory while the
-  partition's whole run, the trial's runs and other checks went beside it. `make signoff` starts
-  the third top about 40 minutes after the other two, which should keep it within the machine's
-  47 GB and end in about five hours. This is an estimate: no end-to-end run of release 1.2 has
-  been made.
+  partition's whole run, the trial's runs and other checks went beside it. `make signoff` runs
+  both partitions side by side from the start, so the 1.2 top starts when its partition's longer
+  run ends, some 15 minutes after the other two tops. This should end in under five hours within
+  the machine's 47 GB; it is an estimate until the end-to-end run of release 1.2 is recorded.
 - The top needs 45 groups for coverage where about 35 were planned, and its densest group, under
   the AXI4-Stream pins, spreads 134 um around its centre.
 - Free reset loads are scarce (10 of 535 leaf nets in the partition, 9 of 428 at the top), so a
