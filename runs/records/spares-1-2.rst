@@ -270,6 +270,52 @@ a free load, a level or two above its neighbours', and drives both flops; the br
 serves a change of more flops than a leaf takes. The mix needed no other change: hold was met
 without the delay cells and routing without the diodes.
 
+Why the partition's timing views move
+-------------------------------------
+
+Scratch runs of 2026-12-22 searched for the cause. They ran the partition's spare stages and
+views from a scratch copy of the flow, outside the repository, on the released 1.0 partition
+database (the same ``f03816b7...`` DEF in every build), and judged each result with
+``signoff run signoff/vcatrx_line_spares.toml --only rebuilt``. None of these changes is in
+the committed flow, so none of their figures can be rebuilt from the repository.
+
+- The views are repeatable: written again from the 1.0 database, at 4 and at 8 threads, they
+  equal release 1.0's (0 entries differ).
+- The port budgets of ``constraints/vcatrx_line_func.sdc`` are set against the register nearest
+  the mean clock arrival of all registers (``at_mean_arrival``). Every clock net therefore bears
+  on every input constraint, not only the clock nets of the port registers. In the committed
+  layout the mean ``core_clk`` arrival at the slow corner rose by 0.47 ps (1.53336 to 1.53383 ns)
+  and most registers' arrivals by 0.2 to 0.4 ps; the input constraints moved with it.
+- The cause is coupling. Tie nets run up to 31 um beside clock leaf wires (a leaf's capacitance
+  rose by up to 23%), and the 234 released nets that the router moves take new tracks beside
+  clock trunks and port-cone wires. The spare cells alone, placed with no tie wire, moved the
+  mean arrival by 0.02 ps.
+- A placement that keeps the tie nets short and the router's moves few came close. Cells were
+  cut into clusters of at most 24 um, each with its own tie cells (7 tie-low and 2 tie-high
+  cells a group instead of 6 and 1) and placed in one piece where no released wire on Metal1 or
+  Metal2 covers a hookup pin (otherwise the nearest place within 15 um more); tie nets were
+  routed on Metal2 and Metal3 only; and no spare went within 2 um of a Metal1 to Metal3 wire,
+  or under a Metal4 wire, of the port cones or of the clock nets of their 487 registers. Then
+  105 released nets moved instead of 234, the mean arrival rose by 0.11 to 0.13 ps, and every
+  timing value of all three views stayed within 1% or 0.5 ps. Only the ``scan_out[0]`` fall
+  transition still differed: it moved by 0.1 ps, and its table then kept one index point more
+  than release 1.0's. The comparison counts that as a different template (three entries in the
+  fast view of one run, one in the typical view of another).
+- That placement breaks the coverage limit. The band under the north ports (x 450 to 750 um,
+  y 1,400 to 1,540 um) has no free site at all, the rows below it lose most of theirs to the
+  margins around the port-cone wires, and eight groups compete for the rest: their cells spread
+  up to 143 um, and a logic cell at the north edge lay 239 um from the nearest group centre
+  (limit 200 um). With the margins around data wires cut to 1 um, the coverage did not improve
+  (248 um) and 31 entries of the slow view moved again.
+
+With this floorplan the coverage limit and the timing-view limit pull against each other at the
+north edge. The committed flow is unchanged, and the partition stays open on ``rebuilt``.
+
+The two drop-port ``tool:`` rows of the top and the ECO level's ``equiv`` row were run again
+with signoff 1.6d on 2026-12-22 (``--only electrical,parasitics`` on release 1.0's top,
+``--only equiv`` on the ECO level): the same 164 drop nets without a buffer or parasitics, and
+the same 4 of 5,745 registers undecided after 648 s. The rows stay.
+
 What failed on the way
 ----------------------
 

@@ -279,10 +279,19 @@ Release 1.2 is therefore **not signed off**. Open, each in `signoff/pending`:
   than 1% and 0.5 ps, at most 4.4 ps, all setup and hold constraints of `req_column` and `cfg`
   inputs. The LEF is equal, and the clock latency arcs move by at most 1.6 ps (0.1%). Holding
   every released wire while routing the tie nets left 214 spare pins without access, so the
-  router is let move them.
+  router is let move them. Scratch runs outside the committed flow found the cause (record of the
+  spare ECO, section "Why the partition's timing views move"): the port budgets follow the
+  registers' mean clock arrival, which the tie nets' and moved wires' coupling to clock nets
+  raises by 0.47 ps. Short clustered tie nets, hookup pins clear of released wires and margins
+  around the port-cone and clock wires brought every timing value within 1% or 0.5 ps, but then
+  left a logic cell at the north edge 239 um from a group (limit 200 um): the band under the
+  north ports has no free site outside the margins. The two limits pull against each other
+  there, and the committed flow is unchanged.
 - `vcatrx_spares:levels:*`: follows from the partition's open item.
 - `vcatrx_spares:electrical:port_buffers` and `vcatrx_spares:parasitics:*` (`tool:`), the two
-  drop-port rows of every top, with `make drop-buffers` standing in.
+  drop-port rows of every top, with `make drop-buffers` standing in. Run again with signoff 1.6d
+  on 2026-12-22, they find the same 164 drop nets, as does the ECO level's `equiv` row its 4
+  undecided registers.
 
 Known weaknesses of release 1.2:
 
