@@ -250,11 +250,14 @@ centre; the partition's 31 are in `doc/images/vcatrx_line_spares.png` (`make spa
 
 ### Status of release 1.2
 
-No `make signoff` has run end to end on a clean checkout of a release 1.2 commit. The figures
-below come from the build of commit 8e2a689 in the working build folder, from the whole
-sign-off runs of both new levels and the trial made on it, and from the own checks run on it
-one by one. The routed DEF files of releases 1.0 and 1.1 in that build equal their recorded
-hashes (`make release-defs`, `runs/release_defs.sha256`).
+One `make -j4 signoff` ran end to end on a clean checkout of commit 576fdb7 (270 minutes,
+record `runs/records/closing-run-1-2.rst`), with the three tops side by side. Every step passed;
+the routed DEF files of releases 1.0 and 1.1 equal their recorded hashes. Verdicts: `vcatrx_line`
+PASS; `vcatrx` OPEN only on the two drop-port `tool:` rows (its `mutants` now pass);
+`vcatrx_octets_good` OPEN on its recorded rows; `vcatrx_line_spares` OPEN on `rebuilt`;
+`vcatrx_spares` OPEN on the two drop-port rows and `levels`. Its figures equal those below,
+which come from the build of commit 8e2a689. Later commits change documents only. Memory came
+within 435 MB of the machine's 47 GB while the three tops' DRC decks ran together.
 
 - `vcatrx_line_spares`: the whole run passed 30 checks and failed `rebuilt` and `record` (the
   figures were recorded after it). With the recorded figures and the pending row below, its
