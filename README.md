@@ -47,8 +47,8 @@ Open, each in `signoff/pending` with its figure and reason:
   1.1 testbench patch into the main testbench, where it catches mutant 17, so the draw now
   catches 26 of 30 (86.7%) and control logic 16 of 20 (an `--only mutants` run of the top on the
   testbench of a2d99fb), and the row is removed. Survivors 0 and 21 are shown equivalent at the
-  ports by a model, and 10 and 12 only argued (`runs/records/mutants-4.rst`). No whole run of
-  release 1.0 with the new testbench has been made yet.
+  ports by a model, and 10 and 12 only argued (`runs/records/mutants-4.rst`). The closing run of
+  release 1.2 (commit 576fdb7) ran release 1.0's top with the new testbench: `mutants` pass.
 - `vcatrx:electrical:port_buffers` and `vcatrx:parasitics:*` (`tool:`): sign-off reads each
   partition by its timing view, so at the 164 drop ports, where the partitions abut the south
   edge, it finds no buffer and no wire. `make drop-buffers` stands in for both and passes.
