@@ -456,3 +456,25 @@ failing test, named in its record.
      - 0 router, 0 deck (9,837 s), LVS clean
      - 45 groups, 1,215 cells added, 676 nets rerouted, 105.35 mW
      - ``spares-1-2``
+   * - closing run of release 1.2, partition with spares
+     - 576fdb7, clean checkout
+     - partition with spares
+     - make signoff, SIGNOFF OPEN on rebuilt
+     - +0.691
+     - 0
+     - +0.061
+     - incremental
+     - 0 router, 0 deck (3,192 s), LVS clean
+     - 845 cells added, 451 nets rerouted, 20.38 mW
+     - ``closing-run-1-2``
+   * - closing run of release 1.2, top with spares
+     - 576fdb7, clean checkout
+     - top with spares
+     - make signoff, SIGNOFF OPEN on the drop-port rows and levels
+     - +0.366
+     - 0
+     - +0.094
+     - incremental
+     - 0 router, 0 deck (11,266 s), LVS clean
+     - 1,215 cells added, 676 nets rerouted, 105.35 mW; 1.0 and 1.1 DEFs equal their hashes
+     - ``closing-run-1-2``

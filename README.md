@@ -303,8 +303,8 @@ Known weaknesses of release 1.2:
   GB more in their first 40 minutes; one run of the 1.2 top was killed for memory while the
   partition's whole run, the trial's runs and other checks went beside it. `make signoff` runs
   both partitions side by side from the start, so the 1.2 top starts when its partition's longer
-  run ends, some 15 minutes after the other two tops. This should end in under five hours within
-  the machine's 47 GB; it is an estimate until the end-to-end run of release 1.2 is recorded.
+  run ends, some 15 minutes after the other two tops. The closing run of 576fdb7 ended in 270 minutes, but
+  memory came within 435 MB of the machine's 47 GB while the three DRC decks ran together.
 - The top needs 45 groups for coverage where about 35 were planned, and its densest group, under
   the AXI4-Stream pins, spreads 134 um around its centre.
 - Free reset loads are scarce (10 of 535 leaf nets in the partition, 9 of 428 at the top), so a
