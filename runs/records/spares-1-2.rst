@@ -311,6 +311,86 @@ the committed flow, so none of their figures can be rebuilt from the repository.
 With this floorplan the coverage limit and the timing-view limit pull against each other at the
 north edge. The committed flow is unchanged, and the partition stays open on ``rebuilt``.
 
+Pieces with their own tie cells
+-------------------------------
+
+A second round of scratch runs, on a fresh build of commit c516d65 (whose flow is that of
+576fdb7), tried tie cells of each spare's own. The placement is kept as a patch,
+``runs/records/spares-1-2-pieces.patch``, which the build does not apply. Each spare stands in a
+piece with its tie cells: a flop between its tie-high and its tie-low cell, or two gates on
+either side of one tie-low cell, so that no tie net leaves its piece (438 tie cells and tie nets
+instead of 217; 1,066 cells added, over the recorded ceiling of 961). A piece goes where no
+released Metal2 wire passes over a hookup pin. Optionally, it also keeps a margin from the Metal2
+and Metal3 wires of protected nets: the cones between the data ports and their first or last
+registers, and the clock paths of those 363 registers, 1,022 nets in all. Every variant ran the
+spare stages and views from a copy of the flow on the released partition database (DEF SHA-256
+``f03816b7...``), and ``signoff run signoff/vcatrx_line_spares.toml --only rebuilt`` judged it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - variant
+     - entries beyond 1% and 0.5 ps (slow, typical, fast)
+     - farthest logic cell from a group (limit 200 um)
+   * - committed flow (groups of six tie-low and one tie-high cell)
+     - 72, 57, 32
+     - 188.3 um
+   * - pieces, no clearance
+     - not routed
+     - 202.7 um
+   * - pieces, hookup pins clear of released Metal2
+     - 17, 1, 0
+     - 218.1 um
+   * - as above, margin of 2 um around the port cones and the leaf clock nets of their registers
+     - 17, 6, 3
+     - 229.4 um
+   * - as above, coverage planned at 160 um instead of 175 um (40 groups)
+     - 31, 14, 3
+     - 228.3 um
+   * - pins clear, margin of 0.5 um around the port cones and the whole clock paths of their registers
+     - 0, 0, 3
+     - 219.8 um
+   * - as above, margin of 1 um
+     - 0, 0, 3
+     - 219.8 um
+   * - as above (0.5 um), and no piece under their Metal4 wires
+     - 0, 0, 3
+     - 224.9 um
+   * - margin of 0.5 um as above, Metal2 clearance left out
+     - 21, 14, 14
+     - 202.7 um
+
+What the runs show:
+
+- The leaf clock nets alone are not enough to protect. With only those, the capture clock of
+  ``u_regs.wdata[10]`` still arrived 0.45 ps later, through the trunk nets above its leaf, and the
+  input constraints of ``cfg_wdata`` moved with it. With the whole clock paths protected, every
+  setup and hold entry of all three views stayed within 1% or 0.5 ps.
+- The mean ``core_clk`` arrival, which sets the port budgets, moved by 0.07 ps with hookup pins
+  kept clear (0.47 ps in the committed layout).
+- The three remaining entries are the ``scan_out[0]`` fall transition of the fast view. Its values
+  moved by at most 0.08 ps (0.02965 ns against 0.02959 ns at the first index). The view writer then
+  kept one more index point in the table (0.864 pF), and the comparison counts the new template
+  and both of the pin's fall tables as different. The pin's driving net, ``net7724``, runs on
+  Metal4 and Metal5 across the north-centre of the partition (x 598 to 745 um, y 1,302 to
+  1,517 um). A spare under it added 0.016 fF, even with margins on Metal2 and Metal3 and none
+  under Metal4.
+- Coverage breaks at the same place as before, by 3 to 30 um. Four groups (01, 17, 26 and 30)
+  have places at y 1,366 to 1,390 um, just south of the band under the north ports, which has
+  no free site. With the hookup and margin rules, their cells spread 62 to 119 um, and their
+  centres moved up to 53 um south (group 30: 49 um east). The farthest logic cell was then ``_33821_`` at (642.0,
+  1,532.8) um. Placement-only runs did not close the gap: pieces placed in rounds across the
+  groups, rows away weighted twice, and coverage planned at 168 um gave 216.5 to 223.2 um.
+- At the top, pieces with hookup pins clear of released Metal2 left a logic cell 204.5 um from a
+  group in the dense centre (196.0 um in the committed flow).
+
+The gain is real: the cause of the moved views is now pinned to coupling onto the port cones and
+the clock paths of the port registers. Every setup and hold value then stays within the limit.
+The two limits still conflict at the north edge of this floorplan, and the one remaining miss is
+a table point that a change of less than 0.1 ps decides. None of this is in the committed flow,
+so the partition stays open on ``rebuilt``.
+
 The two drop-port ``tool:`` rows of the top and the ECO level's ``equiv`` row were run again
 with signoff 1.6d on 2026-12-22 (``--only electrical,parasitics`` on release 1.0's top,
 ``--only equiv`` on the ECO level): the same 164 drop nets without a buffer or parasitics, and

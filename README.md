@@ -288,8 +288,14 @@ Release 1.2 is therefore **not signed off**. Open, each in `signoff/pending`:
   raises by 0.47 ps. Short clustered tie nets, hookup pins clear of released wires and margins
   around the port-cone and clock wires brought every timing value within 1% or 0.5 ps, but then
   left a logic cell at the north edge 239 um from a group (limit 200 um): the band under the
-  north ports has no free site outside the margins. The two limits pull against each other
-  there, and the committed flow is unchanged.
+  north ports has no free site outside the margins. A second round (same record, section
+  "Pieces with their own tie cells"; placement kept as `runs/records/spares-1-2-pieces.patch`,
+  not applied) gave each spare its own tie cell and kept pieces clear of the port cones and of
+  the whole clock paths of the port registers. Every setup and hold value of the three views then
+  stayed within 1% or 0.5 ps. Only the fast view's `scan_out[0]` fall transition still failed:
+  it moved by 0.08 ps, and its table kept one more index point. The farthest logic cell then lay
+  219.8 um from a group. The two limits pull against each other there, and the committed flow is
+  unchanged.
 - `vcatrx_spares:levels:*`: follows from the partition's open item.
 - `vcatrx_spares:electrical:port_buffers` and `vcatrx_spares:parasitics:*` (`tool:`), the two
   drop-port rows of every top, with `make drop-buffers` standing in. Run again with signoff 1.6d
