@@ -357,6 +357,9 @@ spare stages and views from a copy of the flow on the released partition databas
    * - as above (0.5 um), and no piece under their Metal4 wires
      - 0, 0, 3
      - 224.9 um
+   * - as above (0.5 um), and none under their Metal4 and Metal5 wires, nor within 1 um of them (an edit of two lines beyond the patch)
+     - 0, 0, 3
+     - 234.0 um
    * - margin of 0.5 um as above, Metal2 clearance left out
      - 21, 14, 14
      - 202.7 um
@@ -374,8 +377,10 @@ What the runs show:
   kept one more index point in the table (0.864 pF), and the comparison counts the new template
   and both of the pin's fall tables as different. The pin's driving net, ``net7724``, runs on
   Metal4 and Metal5 across the north-centre of the partition (x 598 to 745 um, y 1,302 to
-  1,517 um). A spare under it added 0.016 fF, even with margins on Metal2 and Metal3 and none
-  under Metal4.
+  1,517 um). The spares added 0.016 fF to its capacitance, with margins on Metal2 and Metal3
+  and none under Metal4. With no piece under or within 1 um of its Metal4 and Metal5 wires, they
+  still added 0.014 fF (0.020 fF more to ground, 0.007 fF less coupling), and the table kept the
+  extra point.
 - Coverage breaks at the same place as before, by 3 to 30 um. Four groups (01, 17, 26 and 30)
   have places at y 1,366 to 1,390 um, just south of the band under the north ports, which has
   no free site. With the hookup and margin rules, their cells spread 62 to 119 um, and their
@@ -394,7 +399,9 @@ so the partition stays open on ``rebuilt``.
 The two drop-port ``tool:`` rows of the top and the ECO level's ``equiv`` row were run again
 with signoff 1.6d on 2026-12-22 (``--only electrical,parasitics`` on release 1.0's top,
 ``--only equiv`` on the ECO level): the same 164 drop nets without a buffer or parasitics, and
-the same 4 of 5,745 registers undecided after 648 s. The rows stay.
+the same 4 of 5,745 registers undecided after 648 s. They were run once more on the fresh build
+of c516d65, still with signoff 1.6d, and found the same 164 drop nets and the same 4 undecided
+registers (after 291 s). The rows stay.
 
 What failed on the way
 ----------------------
