@@ -256,7 +256,7 @@ the routed DEF files of releases 1.0 and 1.1 equal their recorded hashes. Verdic
 PASS; `vcatrx` OPEN only on the two drop-port `tool:` rows (its `mutants` now pass);
 `vcatrx_octets_good` OPEN on its recorded rows; `vcatrx_line_spares` OPEN on `rebuilt`;
 `vcatrx_spares` OPEN on the two drop-port rows and `levels`. Its figures equal those below,
-which come from the build of commit 8e2a689. Later commits change documents only. Memory came
+which come from the build of commit 8e2a689. Later commits change documents and records only; the build applies none of the placement patch kept under `runs/records`. Memory came
 within 435 MB of the machine's 47 GB while the three tops' DRC decks ran together.
 
 - `vcatrx_line_spares`: the whole run passed 30 checks and failed `rebuilt` and `record` (the
