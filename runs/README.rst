@@ -478,3 +478,14 @@ failing test, named in its record.
      - 0 router, 0 deck (11,266 s), LVS clean
      - 1,215 cells added, 676 nets rerouted, 105.35 mW; 1.0 and 1.1 DEFs equal their hashes
      - ``closing-run-1-2``
+   * - release 1.2 spares, pieces with own tie cells (scratch, unapplied patch)
+     - c516d65 and ``spares-1-2-pieces.patch``
+     - partition with spares
+     - spare stages and views with the coverage stop made a message (219.8 um); ``--only rebuilt,frozen,goals``
+     - not judged
+     - not judged
+     - not judged
+     - incremental, 438 tie nets, no released net moved
+     - 0 router
+     - 31 groups, 1,066 cells added (over the ceiling of 961); views: 0, 0 and 3 entries beyond 1%
+     - ``spares-1-2``
