@@ -390,6 +390,13 @@ What the runs show:
 - At the top, pieces with hookup pins clear of released Metal2 left a logic cell 204.5 um from a
   group in the dense centre (196.0 um in the committed flow).
 
+Weaknesses of the patch, to be mended before any of it enters the flow: the group's area,
+which sets the filler a candidate place needs and the first line of the stage's log, still counts
+six tie-low and one tie-high cell (395.5 um2) where a piece-built group has fourteen tie cells;
+the released Metal2 wires and the protected wires are binned by two near copies of one loop; the
+protected nets are traced by the stage's own walk over the netlist rather than by the timing
+graph; and the default wire width of 0.2 um is taken for every layer the DEF parser reads.
+
 The gain is real: the cause of the moved views is now pinned to coupling onto the port cones and
 the clock paths of the port registers. Every setup and hold value then stays within the limit.
 The two limits still conflict at the north edge of this floorplan, and the one remaining miss is
