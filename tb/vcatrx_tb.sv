@@ -131,6 +131,7 @@ module vcatrx_tb;
   logic [145:0] held_beat;
   int beats = 0;
   int reset_cycles = 0;
+  longint good_octets = 0;
 
   always @(posedge bus.core_clk) begin
     if (!bus.core_rst_n) begin
@@ -162,6 +163,7 @@ module vcatrx_tb;
             end
           end
           if (m_axis_tlast) begin
+            if (!m_axis_tuser) good_octets += frame_bytes.size();
             test.board.check(frame_bytes, m_axis_tuser);
             if (bus.measuring) begin
               bus.end_cycles.push_back(bus.core_cycles);
@@ -172,21 +174,31 @@ module vcatrx_tb;
         end else begin
           held_valid = 1;
           held_beat = {m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser};
+          if (frame_bytes.size() != 0) bus.stalls_in_packet++;
         end
       end
     end
+
+    // good octets up to each core cycle
+    if (!bus.core_rst_n) bus.reset_cycle = bus.core_cycles;
+    bus.octets_sum.push_back(good_octets);
   end
 
   // register port monitor
+  bit request_previous = 0;
   bit ack_previous = 0;
   logic [31:0] rdata_previous;
 
   always @(posedge bus.reg_clk or negedge bus.reg_rst_n) begin
     if (!bus.reg_rst_n) begin
+      request_previous = 0;
       ack_previous = 0;
     end else begin
+      if (bus.reg_req === 1'b1 && !request_previous) bus.request_cycle = bus.core_cycles;
+      request_previous = (bus.reg_req === 1'b1);
       if (bus.reg_ack === 1'b1 && !ack_previous) begin
         bus.ack_rises++;
+        bus.ack_cycle = bus.core_cycles;
         if (bus.reg_req !== 1'b1) fail("reg_ack rose without a request");
       end
       if (bus.reg_ack === 1'b1 && ack_previous && bus.reg_rdata !== rdata_previous) fail("reg_rdata changed while reg_ack was high");
@@ -215,6 +227,12 @@ module vcatrx_tb;
     test.run(test_name);
     #1000;
     errors += test.errors + (test.board == null ? 0 : test.board.errors);
+    if (test.octets_reads != 0 && hub_probe)
+      $display("OCTETS_GOOD: %0d reads checked, %0d in traffic, access cycles from the hub probe", test.octets_reads,
+               test.octets_busy_reads);
+    else if (test.octets_reads != 0)
+      $display("OCTETS_GOOD: %0d reads checked, %0d in traffic, access cycles bounded by reg_req and reg_ack", test.octets_reads,
+               test.octets_busy_reads);
     $display("run %s: %0d frames checked, %0d closed early, %0d beats, %0.1f us", test_name,
              test.board == null ? 0 : test.board.frames, test.board == null ? 0 : test.board.truncated, beats,
              $realtime / 1000.0);

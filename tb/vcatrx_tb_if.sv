@@ -27,4 +27,12 @@ interface vcatrx_tb_if;
   bit measuring = 0;
   longint end_cycles[$];
   longint end_indices[$];
+
+  // good octets handed over up to each core cycle, the last core reset cycle, and the core
+  // cycles in which the register port monitor saw reg_req and reg_ack rise
+  longint octets_sum[$];
+  longint reset_cycle = 0;
+  longint request_cycle = 0;
+  longint ack_cycle = 0;
+  int stalls_in_packet = 0;
 endinterface

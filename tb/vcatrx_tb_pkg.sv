@@ -24,6 +24,12 @@ package vcatrx_tb_pkg;
 
   typedef byte unsigned byte_queue_t[$];
 
+  // OCTETS_GOOD accesses in the core cycle that reg_hub performs them, filled only by the hub
+  // probe of the RTL testbench
+  bit hub_probe = 0;
+  longint hub_access_cycles[$];
+  bit hub_access_writes[$];
+
   function automatic longint floor_div(longint a, longint b);
     longint q = a / b;
     if ((a % b != 0) && ((a < 0) != (b < 0))) q = q - 1;
@@ -514,6 +520,7 @@ package vcatrx_tb_pkg;
     bit disturbed = 1;
     int errors = 0;
     int delivered[frame_kind_t];
+    longint good_octets = 0;
     int truncated = 0;
     int frames = 0;
     int first_index = -1;
@@ -530,6 +537,7 @@ package vcatrx_tb_pkg;
       delivered[FCS_ERROR] = 0;
       delivered[ABORT] = 0;
       delivered[OVERSIZE] = 0;
+      good_octets = 0;
     endfunction
 
     function void fail(string text);
@@ -603,6 +611,7 @@ package vcatrx_tb_pkg;
         frame_outcome o = model.outcomes[i];
         if (!tuser && o.kind == GOOD && same(d, o.data) || tuser && is_prefix(d, o.whole)) begin
           delivered[o.kind]++;
+          if (!tuser) good_octets += d.size();
           return 1;
         end
       end
@@ -682,6 +691,7 @@ package vcatrx_tb_pkg;
       endcase
       if (complete) begin
         delivered[o.kind]++;
+        if (o.kind == GOOD) good_octets += d.size();
         if (first_index < 0) first_index = pointer;
         last_index = pointer;
         last_end_index = o.end_index;

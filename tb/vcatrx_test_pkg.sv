@@ -16,6 +16,10 @@ package vcatrx_test_pkg;
   localparam bit [15:0] FRAMES_RUNT = 16'h002C;
   localparam bit [15:0] FRAMES_OVERSIZE = 16'h0030;
   localparam bit [15:0] GROUP_STOPS = 16'h0034;
+  localparam bit [15:0] OCTETS_GOOD = 16'h0038;
+
+  // core cycles from a packet's last transfer to the first read of OCTETS_GOOD that includes it
+  localparam int OCTETS_LAG = 3;
 
   // member registers
   localparam bit [15:0] MEMBER_STATUS = 16'h0;
@@ -42,6 +46,12 @@ package vcatrx_test_pkg;
     int errors = 0;
     int stage_depth = 0;
     int access_limit = 16;
+    longint clear_low = -1;
+    longint clear_high = -1;
+    bit clear_met = 0;
+    int clears_met = 0;
+    int octets_reads = 0;
+    int octets_busy_reads = 0;
 
     function new(virtual vcatrx_tb_if bus);
       this.bus = bus;
@@ -174,6 +184,74 @@ package vcatrx_test_pkg;
     task check_irq(bit value, string reason);
       repeat (6) @(posedge bus.reg_clk);
       if (bus.reg_irq !== value) fail($sformatf("reg_irq is %b, expected %b, %s", bus.reg_irq, value, reason));
+    endtask
+
+    // octet count
+    function longint octets_sum(longint cycle);
+      return cycle < 0 ? 0 : bus.octets_sum[cycle];
+    endfunction
+
+    // The port shows only that the hub performs the access between the rise of reg_req and the
+    // rise of reg_ack. The hub probe, when compiled, gives the exact cycle.
+    task octets_access(input bit write, output bit [31:0] data, output longint low, output longint high);
+      reg_access(write, OCTETS_GOOD, 0, data);
+      low = bus.request_cycle;
+      high = bus.ack_cycle;
+      if (!hub_probe) return;
+      if (hub_access_cycles.size() != 1 || hub_access_writes[0] != write) begin
+        fail($sformatf("the hub probe saw %0d accesses to OCTETS_GOOD for one %s", hub_access_cycles.size(), write ? "write" : "read"));
+      end else if (hub_access_cycles[0] < low || hub_access_cycles[0] > high) begin
+        fail($sformatf("the hub performed an access in core cycle %0d, outside cycles %0d to %0d of the port", hub_access_cycles[0], low, high));
+      end else begin
+        low = hub_access_cycles[0];
+        high = low;
+      end
+      hub_access_cycles.delete();
+      hub_access_writes.delete();
+    endtask
+
+    // A clearing write keeps the increment of its own cycle, which belongs to the packet whose last
+    // transfer was OCTETS_LAG - 1 cycles earlier.
+    task octets_clear();
+      bit [31:0] data;
+      octets_access(1, data, clear_low, clear_high);
+      clear_met = clear_low == clear_high
+                  && octets_sum(clear_low - OCTETS_LAG + 1) != octets_sum(clear_low - OCTETS_LAG);
+    endtask
+
+    // A read in cycle r after a clear in cycle w returns the bytes of the packets that ended in
+    // cycles w - OCTETS_LAG + 1 to r - OCTETS_LAG, and a core reset stands for a clear that
+    // keeps nothing. Some pair of cycles in the two windows must give the value read.
+    task octets_expect(input string name, input bit idle, output bit [31:0] data);
+      longint low;
+      longint high;
+      longint base_low;
+      longint base_high;
+      bit found = 0;
+      octets_access(0, data, low, high);
+      octets_reads++;
+      if (!idle) octets_busy_reads++;
+      if (idle && data != board.good_octets)
+        fail($sformatf("%s reads %0d with the output idle, the good frames hold %0d bytes", name, data, board.good_octets));
+
+      if (bus.reset_cycle >= clear_low) begin
+        base_low = bus.reset_cycle + OCTETS_LAG;
+        base_high = base_low;
+        clear_met = 0;
+      end else begin
+        base_low = clear_low;
+        base_high = clear_high;
+      end
+      for (longint r = low; r <= high && !found; r++)
+        for (longint w = base_low; w <= base_high && !found; w++)
+          found = octets_sum(r - OCTETS_LAG) - octets_sum(w - OCTETS_LAG) == data;
+      if (!found)
+        fail($sformatf("%s reads %0d, the output handed over %0d to %0d good bytes in the access window", name, data,
+                       octets_sum(low - OCTETS_LAG) - octets_sum(base_high - OCTETS_LAG),
+                       octets_sum(high - OCTETS_LAG) - octets_sum(base_low - OCTETS_LAG)));
+      else if (clear_met)
+        clears_met++;
+      clear_met = 0;
     endtask
 
     // presets
@@ -345,7 +423,7 @@ package vcatrx_test_pkg;
       #(67.7);
       release_core_reset();
       repeat (4) @(posedge bus.reg_clk);
-      reg_expect(ID, 32'hFFFF_FFFF, 32'h5643_0001, "ID");
+      reg_expect(ID, 32'hFFFF_FFFF, 32'h5643_0002, "ID");
       reg_read(STATUS, data);
       stage_depth = data[11:8];
       $display("STAGE_DEPTH %0d", stage_depth);
@@ -426,6 +504,10 @@ package vcatrx_test_pkg;
       if (runts_low < 0 && data != 0) fail($sformatf("FRAMES_RUNT %0d without runts sent", data));
       reg_write(FRAMES_GOOD, 0);
       reg_expect(FRAMES_GOOD, 32'hFFFF_FFFF, 0, "FRAMES_GOOD after a clearing write");
+      octets_expect("OCTETS_GOOD", 1, data);
+      octets_clear();
+      board.good_octets = 0;
+      octets_expect("OCTETS_GOOD after a clearing write", 1, data);
     endtask
 
     task clear_member_alarms();
@@ -613,11 +695,14 @@ package vcatrx_test_pkg;
     endtask
 
     task run_core_reset();
+      bit [31:0] data;
       configure(4, 150);
       bus.reset_cuts_allowed = 1;
       start_up();
       start_group();
       wait_frames(20, 100.0, "the group started");
+      octets_expect("OCTETS_GOOD before a core reset", 0, data);
+      if (data == 0) fail("OCTETS_GOOD reads 0 after 20 frames");
 
       // a write that a core reset interrupts acts after the reset
       wait_before_frame_start(1500);
@@ -640,16 +725,25 @@ package vcatrx_test_pkg;
       reg_expect(ALARM, 32'h1F, 0, "ALARM after the core reset");
       reg_expect(GROUP_STOPS, 32'hFFFF_FFFF, 0, "GROUP_STOPS after the core reset");
       for (int n = 0; n < 4; n++) reg_expect(line_alarm_address(n), 32'hFFFF, 0, "LINE_ALARM after the core reset");
+      octets_expect("OCTETS_GOOD after the core reset", 0, data);
+      if (data != 0) fail($sformatf("OCTETS_GOOD reads %0d after the core reset", data));
 
-      // an access in the first cycle after a core reset
+      // the group delivers again, and a read in the first cycle after a core reset in traffic
+      start_group();
+      wait_frames(10, 100.0, "the group started again");
+      octets_expect("OCTETS_GOOD before the second core reset", 0, data);
+      if (data == 0) fail("OCTETS_GOOD reads 0 after 10 frames");
+      board.open_resync();
       wait_before_frame_start(300);
       bus.core_rst_n = 0;
       wait_us(0.3);
       release_core_reset();
       @(posedge bus.reg_clk);
       access_limit = 40;
-      reg_write(member_address(50, PRESET), 32'h000A_5C3E);
+      octets_expect("OCTETS_GOOD in the first cycle after a core reset", 0, data);
       access_limit = 16;
+      if (data != 0) fail($sformatf("OCTETS_GOOD reads %0d in the first cycle after a core reset", data));
+      reg_write(member_address(50, PRESET), 32'h000A_5C3E);
       reg_expect(member_address(50, PRESET), 32'hFFFF_FFFF, 32'h000A_5C3E, "PRESET written after the core reset");
       reg_expect(IRQ_ENABLE, 32'h1F, 0, "IRQ_ENABLE after the second core reset");
       board.clear_counts();
@@ -1268,6 +1362,8 @@ package vcatrx_test_pkg;
       int low;
       int high;
       int oversize;
+      bit [31:0] data;
+      realtime clears_until;
       configure(10, 150);
       stream.good_lengths = '{5, 6, 7, 8, 9, 12, 16, 17, 24, 40, 64, 100, 150, 203, 204, 204};
       stream.fcs_error_permille = 80;
@@ -1298,6 +1394,12 @@ package vcatrx_test_pkg;
       bus.ready_mode = 1;
       wait_us(30.0);
 
+      // packets in error and stalls inside packets add nothing to the count
+      octets_expect("OCTETS_GOOD after packets in error and stalls", 0, data);
+      if (bus.stalls_in_packet == 0) fail("m_axis_tready never fell inside a packet");
+      if (board.delivered[FCS_ERROR] == 0 || board.delivered[ABORT] == 0 || board.delivered[OVERSIZE] == 0)
+        fail("no FCS error, abort or oversize frame before the OCTETS_GOOD read");
+
       // back-to-back short frames at line rate from here
       stream.good_lengths = '{16, 16, 16, 48, 48, 48, 48, 48, 48, 48, 48, 48, 48, 21};
       stream.fcs_error_permille = 0;
@@ -1308,13 +1410,27 @@ package vcatrx_test_pkg;
       stream.dense_escapes = 0;
       stream.pair_permille = 0;
       bus.ready_mode = 0;
-      wait_us(22.0);
+
+      // clearing writes among the packet ends, each read back at once
+      clears_until = $realtime + 22_000.0;
+      while ($realtime < clears_until) begin
+        octets_clear();
+        octets_expect("OCTETS_GOOD after a clearing write in traffic", 0, data);
+      end
+      if (!hub_probe)
+        $display("OCTETS_GOOD same-cycle clear checked in its port-only form, which cannot tell a dropped increment from a later clear");
+      else if (clears_met == 0)
+        fail("no clearing write of OCTETS_GOOD met an increment");
+      else
+        $display("OCTETS_GOOD kept the increment of %0d clearing writes in the cycle of an increment", clears_met);
 
       // MAX_FRAME 2 takes effect over a stretch of flags, so that no frame straddles the change,
       // and then frames of 5 to 10 bytes are either delivered or oversize within one word
       stream.empty_permille = 1000;
       wait_us(1.0);
       wait_drained(100.0, "the line rate frames");
+      octets_clear();
+      board.good_octets = 0;
       reg_write(MAX_FRAME, 2);
       stream.model.max_frame = 2;
       board.max_frame = 2;
@@ -1329,6 +1445,7 @@ package vcatrx_test_pkg;
       stream.empty_permille = 1000;
       wait_us(1.0);
       wait_drained(100.0, "the frames under MAX_FRAME 2");
+      octets_expect("OCTETS_GOOD as soon as the output is idle", 1, data);
 
       if (board.delivered[GOOD] < 800 || board.delivered[FCS_ERROR] < 3 || board.delivered[ABORT] < 3 || board.delivered[OVERSIZE] < 3)
         fail($sformatf("too few frames of a kind: %0d good, %0d FCS error, %0d aborted, %0d oversize", board.delivered[GOOD],

@@ -35,10 +35,12 @@ module reg_hub
   input  logic [1:0]                    count_fcs_error,
   input  logic [2:0]                    count_aborted,
   input  logic [2:0]                    count_runt,
-  input  logic [1:0]                    count_oversize
+  input  logic [1:0]                    count_oversize,
+  input  logic [31:0]                   octets_good,
+  output logic                          octets_clear
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5643_0001;
+  localparam logic [31:0] ID_VALUE = 32'h5643_0002;
   localparam int COUNTERS = 6;
 
   // access capture
@@ -143,6 +145,9 @@ module reg_hub
     end
   end
 
+  // octet count clear
+  assign octets_clear = top_write && top_index == 4'd14;
+
   // read data
   logic [31:0] top_rdata;
 
@@ -161,6 +166,7 @@ module reg_hub
       4'd11: top_rdata = counter[3];
       4'd12: top_rdata = counter[4];
       4'd13: top_rdata = counter[5];
+      4'd14: top_rdata = octets_good;
       default: top_rdata = '0;
     endcase
   end

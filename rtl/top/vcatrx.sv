@@ -300,6 +300,8 @@ module vcatrx
   logic [2:0]  count_aborted;
   logic [2:0]  count_runt;
   logic [1:0]  count_oversize;
+  logic [31:0] octets_good;
+  logic        octets_clear;
 
   reg_hub u_reg_hub (
     .clk             (core_clk),
@@ -332,7 +334,9 @@ module vcatrx
     .count_fcs_error (count_fcs_error),
     .count_aborted   (count_aborted),
     .count_runt      (count_runt),
-    .count_oversize  (count_oversize)
+    .count_oversize  (count_oversize),
+    .octets_good     (octets_good),
+    .octets_clear    (octets_clear)
   );
 
   // scheduler
@@ -539,6 +543,19 @@ module vcatrx
     .m_axis_tuser       (m_axis_tuser),
     .m_axis_tvalid      (m_axis_tvalid),
     .m_axis_tready      (m_axis_tready)
+  );
+
+  // good octets at the output
+  octet_count u_octet_count (
+    .clk    (core_clk),
+    .rst_n  (core_reset_n),
+    .clear  (octets_clear),
+    .tvalid (m_axis_tvalid),
+    .tready (m_axis_tready),
+    .tlast  (m_axis_tlast),
+    .tuser  (m_axis_tuser),
+    .tkeep  (m_axis_tkeep),
+    .count  (octets_good)
   );
 
   // request latency
