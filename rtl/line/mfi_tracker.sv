@@ -99,7 +99,7 @@ module mfi_tracker (
     assign mfi2_next = take_mfi2 ? {mfi2_high[member], nibble} : (mfi1 == 4'd0) ? mfi_now[11:4] + 8'd1 : mfi_now[11:4];
 
     always_comb begin
-      lane_mfi2_high[lane] = (h4 & (mfi1 == 4'd0)) ? nibble : mfi2_high[member];
+      lane_mfi2_high[lane] = h4 ? nibble : mfi2_high[member];
       lane_sq_high[lane] = (h4 & (mfi1 == 4'd14)) ? nibble : sq_high[member];
       lane_after_14[lane] = h4 ? (mfi1 == 4'd14) : after_14[member];
       lane_silence[lane] = h4 ? 13'd0 : quiet ? silence[member] : silence[member] + 13'd1;

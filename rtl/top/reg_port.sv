@@ -30,6 +30,7 @@ module reg_port (
 
   port_state_t port_state;
   logic        request_in;
+  logic        launch;
   logic        write_in;
   logic [15:0] address_in;
   logic [31:0] wdata_in;
@@ -49,11 +50,19 @@ module reg_port (
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       request_in <= 1'b0;
-      write_in <= 1'b0;
-      address_in <= '0;
-      wdata_in <= '0;
     end else begin
       request_in <= reg_req;
+    end
+  end
+
+  assign launch = (port_state == PORT_IDLE) && request_in && core_alive && !ack_seen;
+
+  // access words
+  // They have no reset and load only when a request is launched, so a reset
+  // of either side never shows the core side a partly cleared word while it
+  // may still see the request level.
+  always_ff @(posedge reg_clk) begin
+    if (launch) begin
       write_in <= reg_we;
       address_in <= reg_addr;
       wdata_in <= reg_wdata;
@@ -71,7 +80,7 @@ module reg_port (
     end else begin
       case (port_state)
         PORT_IDLE: begin
-          if (request_in && core_alive && !ack_seen) begin
+          if (launch) begin
             request_level <= 1'b1;
             port_state <= PORT_WAIT;
           end
@@ -131,7 +140,6 @@ module reg_port (
       core_state <= CORE_IDLE;
       access_valid <= 1'b0;
       ack_level <= 1'b0;
-      core_rdata <= '0;
     end else if (!reg_alive) begin
       core_state <= CORE_IDLE;
       access_valid <= 1'b0;
@@ -147,7 +155,6 @@ module reg_port (
         end
         CORE_BUSY: begin
           if (access_done) begin
-            core_rdata <= access_rdata;
             ack_level <= 1'b1;
             core_state <= CORE_ACK;
           end
@@ -159,6 +166,15 @@ module reg_port (
           end
         end
       endcase
+    end
+  end
+
+  // read data
+  // It has no reset: a core reset just before the reg_clk side takes it, too
+  // late for the synchronizer to show, leaves the value of the access.
+  always_ff @(posedge core_clk) begin
+    if (reg_alive && core_state == CORE_BUSY && access_done) begin
+      core_rdata <= access_rdata;
     end
   end
 
