@@ -104,10 +104,10 @@ Each reset is an asynchronous active-low input that may be asserted at any
 time and must be held for at least three cycles of its own clock. The design
 synchronizes every reset in each domain that uses it. A reset of one domain
 alone is safe: the other domains see it through synchronizers and clear only
-their side of each crossing. After any reset the group realigns without
-software, once every member is locked again. A line reset returns the
-members of every partition to hunting, and a core reset also clears the
-registers, so presets must then be written again where they are used.
+their side of each crossing. After a line or register reset the group
+realigns without software once every member is locked again. A line reset
+returns the members of every partition to hunting. A core reset clears
+``CONTROL.enable`` and the presets, so software writes them again.
 
 Budgets at the pins
 -------------------

@@ -504,9 +504,9 @@ MFI2 differs from the expected MFI2. A matching H4 clears the mismatch count.
 At an H4 with MFI1 = 15 whose previous H4 had MFI1 = 14, the received SQ
 replaces the member's SQ.
 
-A member leaves LOCK for HUNT after three consecutive mismatching H4s, after
-4,860 of its byte slots (two frames, counted in its phases with or without
-``drop_spe``) without an H4, or at a line reset. Leaving LOCK for any of these
+A member leaves LOCK for HUNT after three consecutive mismatching H4s, in the
+4,860th consecutive byte slot without an H4 (two frames, counted in its phases
+with or without ``drop_spe``), or at a line reset. Leaving LOCK for any of these
 reasons sets the member's LOM sticky bit (``MEMBER_ALARM[0]``). A core reset
 puts every member in HUNT and clears the sticky bits.
 
@@ -516,7 +516,9 @@ as written, and restarts its H4 timeout and mismatch count. The next H4 is
 then expected to carry the written MFI. The preset does not set the LOM
 sticky bit. Until that H4 the member has no write position, so it is reported
 as not locked (``MEMBER_STATUS[0]``, ``stat_locked``) and is left out of every
-other status output. It is reported as locked from that H4 on.
+other status output. It is reported as locked from that H4 on. A preset ends
+an SQ pair, so the H4 with MFI1 = 15 right after it does not replace the
+preset SQ.
 
 Stream position
 ~~~~~~~~~~~~~~~
@@ -597,9 +599,9 @@ across word and member boundaries.
    * - *L* > ``MAX_FRAME`` + 4 (oversize)
      - its bytes up to the end of the destuffer word in which its length
        passes ``MAX_FRAME`` + 4, which is ``MAX_FRAME`` + 5 to
-       ``MAX_FRAME`` + 16 bytes, ``tuser`` = 1, the rest up to the next flag
-       discarded
-     - ``FRAMES_OVERSIZE``
+       ``MAX_FRAME`` + 16 bytes, or all *L* bytes when the frame ends in
+       that word, ``tuser`` = 1, the rest up to the next flag discarded
+     - ``FRAMES_OVERSIZE``, also when an abort ends it
    * - abort inside a frame that holds or has delivered a byte
      - every byte it holds, ``tuser`` = 1
      - ``FRAMES_ABORTED``
@@ -615,8 +617,8 @@ across word and member boundaries.
 
 The FCS is the 32-bit FCS of RFC 1662. The CRC over the data and the received
 FCS must leave the residue 0xDEBB20E3 (reflected, initial value 0xFFFFFFFF),
-otherwise the FCS is bad. A frame that ends with a flag never delivers its
-last four bytes, which are its FCS. There is no minimum length besides the
+otherwise the FCS is bad. A frame within the limit that ends with a flag never
+delivers its last four bytes, which are its FCS. There is no minimum length besides the
 runt rule, so a frame with one data byte and an FCS is delivered.
 
 Every delivered packet is a prefix of its frame's destuffed bytes. A frame
@@ -683,7 +685,14 @@ core_clk side is in reset or still busy with an earlier access.
      - The core_clk side abandons the access. The register port keeps
        ``reg_ack`` low and repeats the access once the core_clk side is out of
        reset, so the access acts after the reset (a write takes effect, a read
-       returns a value after reset). It is acknowledged once.
+       returns a value after reset). It is acknowledged once. A core reset
+       less than 3 reg_clk cycles before ``reg_ack`` rises, which the
+       synchronizer cannot yet show, may instead find the access performed:
+       a read then returns the value from before the reset, and the reset
+       clears what a write wrote.
+   * - ``core_rst_n`` asserted after ``reg_ack`` has risen
+     - The access is done and is not repeated. The handshake ends as usual,
+       and the reset clears what a write wrote.
    * - access started while ``core_rst_n`` is asserted
      - The access waits and is performed after the core_clk side leaves reset.
        The 16-cycle bound counts from then.

@@ -550,7 +550,9 @@ cleared. A stop discards the requests in flight, closes the open output frame
 with ``tlast`` and ``tuser``, clears the destuffer, the packer and (through
 IDLE) the refill set, increments ``GROUP_STOPS`` and sets the ``ALARM`` bit of
 each cause. The scheduler holds IDLE for 8 cycles while the pipeline empties
-and then starts again.
+and then starts again. A change of SQs that leaves the SQ map ok is no stop
+cause: the members keep the lanes they had at LOAD until the group stops, and
+software realigns the group by clearing and setting ``CONTROL.enable``.
 
 Delay window and lead limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
