@@ -112,7 +112,8 @@ $(eval $(call pnr_stage,$(TOP_DIR),4_dplace,flow/top/detail_place.tcl,$(TOP_FLOW
 $(eval $(call pnr_stage,$(TOP_DIR),5_cts,flow/top/clock_tree.tcl,$(TOP_TIMED),$(TOP_DIR)/4_dplace.odb,$(TOP_ENV)))
 $(eval $(call pnr_stage,$(TOP_DIR),6_groute,flow/top/global_route.tcl,$(TOP_TIMED),$(TOP_DIR)/5_cts.odb,$(TOP_ENV)))
 $(eval $(call pnr_stage,$(TOP_DIR),7_route,flow/top/detail_route.tcl,$(TOP_TIMED),$(TOP_DIR)/6_groute.odb,$(TOP_ENV)))
-$(eval $(call pnr_stage,$(TOP_DIR),final,flow/top/final.tcl,$(TOP_TIMED),$(TOP_DIR)/7_route.odb,$(TOP_ENV)))
+$(eval $(call pnr_stage,$(TOP_DIR),7_repair,flow/top/routed_repair.tcl,$(TOP_TIMED) flow/eco/placement.tcl,$(TOP_DIR)/7_route.odb,$(TOP_ENV)))
+$(eval $(call pnr_stage,$(TOP_DIR),final,flow/top/final.tcl,$(TOP_TIMED),$(TOP_DIR)/7_repair.odb,$(TOP_ENV)))
 
 # views of the routed top for chip integration, written like the partition's
 TOP_VIEW_INPUTS := $(TOP_FLOW) $(PNR_TOP_SDC) $(PNR_SDC_SOURCES) $(TOP_DIR)/final.odb
