@@ -15,14 +15,7 @@ all: test
 -include model/model.mk
 -include flow/flow.mk
 -include scripts/scripts.mk
--include scripts/spare_checks.mk
 -include scripts/sky130_compare/compare.mk
--include eco/octets_good/paths.mk
--include $(filter-out eco/octets_good/paths.mk,$(sort $(wildcard eco/octets_good/*.mk)))
--include tools/eco.mk
--include eco/spares/paths.mk
--include $(filter-out eco/spares/paths.mk,$(sort $(wildcard eco/spares/*.mk)))
--include tools/spares.mk
 
 clean:
 	rm -rf $(BUILD)/*
@@ -55,11 +48,7 @@ ci: tools-present ci-function ci-layout ci-early
 ci-function:
 	@mkdir -p $(CI_OUT)
 	$(SIGNOFF) run signoff/vcatrx.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/vcatrx-function
-	$(SIGNOFF) run signoff/vcatrx_line.toml --only lock,design,bench --out $(CI_OUT)/vcatrx_line-function
-	$(MAKE) --no-print-directory eco-sources
-	$(SIGNOFF) run signoff/vcatrx_octets_good.toml --only lock,design,bench --out $(CI_OUT)/vcatrx_octets_good-function
-	$(SIGNOFF) run signoff/vcatrx_line_spares.toml --only lock,design --out $(CI_OUT)/vcatrx_line_spares-function
-	$(SIGNOFF) run signoff/vcatrx_spares.toml --only lock,design --out $(CI_OUT)/vcatrx_spares-function
+	$(SIGNOFF) run signoff/vcatrx_line.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/vcatrx_line-function
 
 ci-layout: synth place-line placement-check-line floorplan-check-line
 	$(MAKE) eq-line-placed
@@ -87,20 +76,15 @@ placement-check-top: $(BUILD)/pnr/vcatrx/3_gplace.odb
 # every level from a clean checkout to GDS and the hand-off views, then the sign-off of each
 # level, the rate check and the project's own checks; every step runs, side by side under make -j,
 # each into its own log, and the target fails if any of them failed
-SIGNOFF_STEPS := signoff-line signoff-top signoff-eco signoff-line-spares signoff-top-spares rate-check flat-timing ir \
-  scan-flush reset-check sky130-compare kits drop-buffers reset-tree floorplan eq-eco release-defs spares-trial \
-  spares-bad-inputs $(ECO_SIGNOFF_STEPS) $(SPARE_SIGNOFF_STEPS)
+SIGNOFF_STEPS := signoff-line signoff-top rate-check flat-timing ir scan-flush reset-check sky130-compare kits \
+  drop-buffers reset-tree floorplan
 STEP_DIR := $(BUILD)/signoff/steps
 step_targets_flat-timing := flat-timing port-skew
 step_targets_ir := ir-sum current-density
 step_targets_kits := synth-kits layout-kits
 step_targets_floorplan := placement-check-line placement-check-top floorplan-check floorplan-check-routed
-step_targets_release-defs := release-defs release-defs-bad
-step_targets_spares-trial := spares-trial-checks
-step_targets_spares-bad-inputs := spare-bad-checks spare-bad-distance spares-flat-bad
 
-.PHONY: signoff signoff-build signoff-steps signoff-line signoff-top signoff-eco signoff-line-spares signoff-top-spares \
-  rate-check $(addprefix step-,$(SIGNOFF_STEPS))
+.PHONY: signoff signoff-build signoff-steps signoff-line signoff-top rate-check $(addprefix step-,$(SIGNOFF_STEPS))
 
 signoff:
 	@rm -rf $(STEP_DIR)
@@ -114,24 +98,15 @@ signoff:
 	  printf '%-16s %s\n' $$step "$$verdict"; \
 	  case "$$verdict" in pass) ;; *) status=1 ;; esac; \
 	done; \
-	grep -H '^SIGNOFF ' $(STEP_DIR)/signoff-line.log $(STEP_DIR)/signoff-top.log $(STEP_DIR)/signoff-eco.log \
-	  $(STEP_DIR)/signoff-line-spares.log $(STEP_DIR)/signoff-top-spares.log; \
+	grep -H '^SIGNOFF ' $(STEP_DIR)/signoff-line.log $(STEP_DIR)/signoff-top.log; \
 	exit $$status
 
-# release 1.0, the release 1.1 ECO on its routed top, the release 1.2 spares on both, and the
-# readiness trial on release 1.2
-signoff-build: synth synth-sky130 route handoff eco-handoff spares-handoff spares-trial
+signoff-build: synth synth-sky130 route handoff
 
 signoff-steps: $(addprefix step-,$(SIGNOFF_STEPS))
 
 # The top's levels and power items read the partition's whole run, so that run must end first.
-# The ECO level has the same partition; release 1.2 has its own. Both partitions run side by
-# side from the start; the 1.2 partition's run is about a quarter longer (its DRC takes longer),
-# so the third top starts some 15 minutes after the other two, and the three DRC runs, each
-# several GB beside the top's 7 GB, do not peak together.
 step-signoff-top: step-signoff-line
-step-signoff-eco: step-signoff-line
-step-signoff-top-spares: step-signoff-line-spares
 
 $(addprefix step-,$(SIGNOFF_STEPS)): step-%:
 	@start=$$(date +%s); \
@@ -147,15 +122,6 @@ signoff-line:
 
 signoff-top:
 	$(SIGNOFF) run signoff/vcatrx.toml --out $(BUILD)/signoff/vcatrx-full
-
-signoff-eco:
-	$(SIGNOFF) run signoff/vcatrx_octets_good.toml --out $(BUILD)/signoff/vcatrx_octets_good-full
-
-signoff-line-spares:
-	$(SIGNOFF) run signoff/vcatrx_line_spares.toml --out $(BUILD)/signoff/vcatrx_line_spares-full
-
-signoff-top-spares:
-	$(SIGNOFF) run signoff/vcatrx_spares.toml --out $(BUILD)/signoff/vcatrx_spares-full
 
 rate-check:
 	scripts/rate_check.sh

@@ -15,7 +15,7 @@ CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
 BENCH_BIN = $(BENCH_DIR)/obj/vcatrx_tb
 VERILATOR_WARNINGS = -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-SPECIFYIGN -Wno-ZERODLY
 
-.PHONY: bench bench-build bench-model
+.PHONY: bench bench-build bench-model bench-probe
 
 $(BENCH_DIR)/bench.f: $(BENCH_RTL) $(BENCH_SOURCES) tb/tb.mk
 	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
@@ -56,3 +56,9 @@ bench-model: $(BENCH_DIR)/model/vcatrx_model_tb
 	$(BENCH_DIR)/model/vcatrx_model_tb > $(BENCH_DIR)/model.log 2>&1; \
 	tail -n 3 $(BENCH_DIR)/model.log; \
 	test "$$(grep -v '^- ' $(BENCH_DIR)/model.log | tail -n 1)" = "BENCH PASS"
+
+# The hdlc run with a probe bound into reg_hub, which times a clearing write in the cycle of an
+# increment exactly. The probe reaches inside the design, so the sign-off bench leaves it out.
+bench-probe:
+	@$(MAKE) --no-print-directory bench BENCH_DIR=$(BUILD)/tb_probe BENCH_RUNS=hdlc \
+	  BENCH_SOURCES='$(BENCH_SOURCES) tb/vcatrx_tb_hub_probe.sv'
