@@ -33,13 +33,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair on the routed wires sizes cells and adds buffers only, and leaves the clock tree as it
-# is. Filler is taken out first so that a larger cell or a buffer finds room beside its place.
+# Repair on the routed wires sizes cells and adds buffers only, for the load and slew limits and
+# then for setup, and leaves the clock tree as it is. Filler is taken out first so that a larger cell or a buffer finds room beside its place.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] in $fill_cells} {
     odb::dbInst_destroy $inst
   }
 }
+repair_design -slew_margin $routed_eco_limit_margin -cap_margin $routed_eco_limit_margin {*}$port_repair_options
 repair_timing -setup -setup_margin $routed_eco_setup_margin -sequence {size buffer} -skip_last_gasp \
   -skip_placing_again -skip_vt_swap
 

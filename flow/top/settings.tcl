@@ -42,6 +42,7 @@ set hold_margin 0.05
 # Where detailed routing still takes more than that, a repair on the extracted routes sizes and
 # buffers the late paths and aims at this much in hand, for the nets that are routed again.
 set routed_eco_setup_margin 0.15
+set routed_eco_limit_margin 5
 
 # Routed nets came out up to 15% over the slew and 40% over the load that global routes foretold
 # for them.
