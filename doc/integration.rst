@@ -57,33 +57,17 @@ builds them too. Nothing under ``build/`` is committed.
        delays hold the clock arrivals they were closed against and the files
        need none of the sources they read.
 
-Release 1.1 views
-~~~~~~~~~~~~~~~~~
+Earlier releases
+~~~~~~~~~~~~~~~~
 
-Release 1.1 changes the top alone: the octet counter is added by a functional
-ECO on the routed top of release 1.0, and the partition's views stay those of
-release 1.0. ``make eco-handoff`` writes the top's views of release 1.1 to
-``build/eco/octets_good/handoff/vcatrx/`` with their SHA-256 sums in
-``build/eco/octets_good/handoff/MANIFEST.sha256``. They are the views of the
-table above, with the same names, made by the same scripts from the ECO's
-routed database. Ports, pins, the outline and the abstract's pin shapes are
-those of release 1.0, so a floorplan built on the 1.0 abstract takes the 1.1
-abstract unchanged. The only difference seen at the ports is the register map
-(``ID`` and ``OCTETS_GOOD``, see the interface description).
-
-Release 1.2 views
-~~~~~~~~~~~~~~~~~
-
-Release 1.2 adds groups of spare cells to both levels by ECO, on the routed
-partition of release 1.0 and the routed top of release 1.1, and changes
-nothing else. ``make spares-handoff`` writes the views of both levels to
-``build/spares/handoff/`` with their SHA-256 sums, named as in the table
-above. The partition's abstract is byte for byte that of release 1.0, and the
-top keeps the ports, pins, outline and abstract of releases 1.0 and 1.1, so a
-floorplan built on either takes the 1.2 abstract unchanged. The partition's
-timing views differ from release 1.0's by a few picoseconds on some input
-constraints (see the release 1.2 record), and the top of release 1.2 is timed
-with them.
+The views above are those of release 1.3, laid out anew from the RTL, which
+holds the octet counter of release 1.1. Its floorplan scripts are those of
+the earlier releases, so ports, pin sides, the outline and the partition row
+are kept. Release 1.3 has no spare cells. The views of release 1.1 (the
+octet counter by ECO on the routed top of release 1.0) and of release 1.2
+(spare cells by ECO on both levels) are built by ``make eco-handoff`` and
+``make spares-handoff`` at commit 9313522, the last one whose build holds
+them.
 
 Figures that rest on the SRAM's Liberty views are estimates in the sense of
 the macro's datasheet. This covers every timing figure of a path into or out
