@@ -14,19 +14,19 @@ vcatrx,synth_cells,24924
 vcatrx,timed_endpoints,30564
 vcatrx,wire_length_um,4.72932e+06
 vcatrx_line,bench_destuffer_bytes_per_cycle,12
-vcatrx_line,cell_area_um2,651535
+vcatrx_line,cell_area_um2,651459
 vcatrx_line,core_area_um2,2.34142e+06
 vcatrx_line,die_area_um2,2.35088e+06
 vcatrx_line,excepted_endpoints,112
 vcatrx_line,exceptions,12
-vcatrx_line,hold_slack_ns,0.061651
+vcatrx_line,hold_slack_ns,0.03581
 vcatrx_line,max_delays_ns,9.6
 vcatrx_line,period_ns,9.645
-vcatrx_line,power_mw,20.3775
-vcatrx_line,setup_slack_ns,0.692394
-vcatrx_line,synth_cells,22922
+vcatrx_line,power_mw,20.2434
+vcatrx_line,setup_slack_ns,0.422289
+vcatrx_line,synth_cells,22926
 vcatrx_line,timed_endpoints,32108
-vcatrx_line,wire_length_um,3.11736e+06
+vcatrx_line,wire_length_um,3.23664e+06
 vcatrx_line_spares,bench_destuffer_bytes_per_cycle,12
 vcatrx_line_spares,cell_area_um2,663927
 vcatrx_line_spares,core_area_um2,2.34142e+06
