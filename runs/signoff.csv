@@ -1,18 +1,18 @@
 name,figure,value
 vcatrx,bench_destuffer_bytes_per_cycle,12
-vcatrx,cell_area_um2,668015
+vcatrx,cell_area_um2,693172
 vcatrx,core_area_um2,3.81033e+06
 vcatrx,die_area_um2,1.33649e+07
-vcatrx,excepted_endpoints,212
+vcatrx,excepted_endpoints,214
 vcatrx,exceptions,12
-vcatrx,hold_slack_ns,0.089852
+vcatrx,hold_slack_ns,0.088561
 vcatrx,max_delays_ns,9.6
 vcatrx,period_ns,9.645
-vcatrx,power_mw,104.897
-vcatrx,setup_slack_ns,0.57334
-vcatrx,synth_cells,24924
-vcatrx,timed_endpoints,30564
-vcatrx,wire_length_um,4.72932e+06
+vcatrx,power_mw,106.871
+vcatrx,setup_slack_ns,0.462162
+vcatrx,synth_cells,25657
+vcatrx,timed_endpoints,30829
+vcatrx,wire_length_um,6.65091e+06
 vcatrx_line,bench_destuffer_bytes_per_cycle,12
 vcatrx_line,cell_area_um2,651459
 vcatrx_line,core_area_um2,2.34142e+06
