@@ -96,8 +96,33 @@ module vcatrx_model_tb;
     else if (board.errors == 0) $display("BENCH PASS");
   endtask
 
+  // The MFI2 compare of a model member in LOCK: a wrong MFI1 where MFI1 0 is due, with the right
+  // H4[7:4], then an H4 whose MFI2 completes from that nibble, then a wrong MFI1 again. The
+  // middle H4 matches and the member stays locked; with a wrong MFI2 there it is the third
+  // mismatch in a row and the member leaves LOCK.
+  function automatic int h4_rule(byte unsigned middle);
+    member_model member = new();
+    member.locked = 1;
+    member.expected_mfi = 12'h4FF;
+    member.previous_upper = 4'hF;
+    member.h4(8'h55);
+    member.h4(middle);
+    member.h4(8'h05);
+    return member.locked;
+  endfunction
+
   initial begin
+    int rule_errors = 0;
+    if (h4_rule(8'h01) != 1) begin
+      $display("BENCH FAIL a model member lost its lock after an H4 whose MFI2 matched");
+      rule_errors++;
+    end
+    if (h4_rule(8'h31) != 0) begin
+      $display("BENCH FAIL a model member kept its lock after three mismatching H4s, the middle one by its MFI2");
+      rule_errors++;
+    end
     run_model();
+    if (rule_errors != 0) $display("BENCH FAIL %0d model members broke the multiframe lock rule", rule_errors);
     $finish;
   end
 endmodule

@@ -461,6 +461,7 @@ package vcatrx_tb_pkg;
     int expected_mfi;
     int mismatches = 0;
     int previous_mfi1 = -1;
+    int previous_upper = -1;
     longint position = -1;
     byte unsigned store[longint];
 
@@ -479,16 +480,20 @@ package vcatrx_tb_pkg;
       end
     endfunction
 
+    // H4[7:4] of every h4 is kept, so a received MFI2 is the nibble of the previous h4 followed
+    // by the nibble of this one
     function void h4(byte unsigned value);
       int mfi1 = value[3:0];
       int upper = value[7:4];
+      int received_mfi2 = (previous_upper << 4) | upper;
       if (locked) begin
         expected_mfi = (expected_mfi + 1) % MFI_MODULUS;
-        if (mfi1 != expected_mfi % 16) mismatches++;
+        if (mfi1 != expected_mfi % 16 || expected_mfi % 16 == 1 && received_mfi2 != expected_mfi / 16) mismatches++;
         else mismatches = 0;
         if (mfi1 == 14) sq_upper = upper;
         if (mfi1 == 15 && previous_mfi1 == 14) sq = (sq_upper << 4) | upper;
         previous_mfi1 = mfi1;
+        previous_upper = upper;
         if (mismatches >= 3) begin
           locked = 0;
           position = -1;
@@ -502,6 +507,7 @@ package vcatrx_tb_pkg;
       mfi1_history.push_back(mfi1);
       if (mfi1_history.size() > 3) void'(mfi1_history.pop_front());
       previous_mfi1 = mfi1;
+      previous_upper = upper;
       if (mfi1_history.size() == 3 && mfi1_history[1] == (mfi1_history[0] + 1) % 16
           && mfi1_history[2] == (mfi1_history[1] + 1) % 16 && mfi2 >= 0 && sq >= 0) begin
         locked = 1;
