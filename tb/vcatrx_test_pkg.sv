@@ -1138,6 +1138,68 @@ package vcatrx_test_pkg;
     localparam int READBACK_MEMBER = 37;
     longint release_cycle;
 
+    // In vc-4 first + 2 the H4 at MFI1 0 is due to carry 5, the high nibble of MFI2 0x50. Two
+    // members locked since the line reset, and two preset in that vc-4 with its MFI, get MFI1 5
+    // there with the right H4[7:4], the right H4 after it, and MFI1 5 again in the vc-4 after
+    // that. The middle H4 completes the MFI2 0x50 from the nibble of the wrong H4 before it, so it
+    // matches and clears the mismatch count, and the members must stay locked without LOM. One
+    // member of each pair is in lane 0 or 3 of the mfi tracker, the other in lane 1 or 2.
+    longint first_vc4;
+    int mfi2_locked[$];
+    int mfi2_preset[$];
+
+    function int free_member(int lane, int taken[$]);
+      for (int m = 16 + lane; m < 16 + MEMBERS; m += 4)
+        if (!((m % MEMBERS) inside {taken})) return m % MEMBERS;
+      fail($sformatf("no member is free in lane %0d", lane));
+      return 0;
+    endfunction
+
+    function void plan_mfi2_match();
+      int taken[$] = '{READBACK_MEMBER, broken, fast_member, slow_member};
+      taken = {taken, hunting, wrong};
+      for (int lane = 0; lane < 4; lane++) begin
+        int m = free_member(lane, taken);
+        taken.push_back(m);
+        if (lane == 0 || lane == 3) mfi2_locked.push_back(m);
+        else mfi2_preset.push_back(m);
+        stimulus.set_h4(m, first_vc4 + 2, {4'(stimulus.h4_byte(stimulus.mfi_of(m, first_vc4 + 2), 0) >> 4), 4'd5});
+        stimulus.set_h4(m, first_vc4 + 4, {4'(stimulus.h4_byte(stimulus.mfi_of(m, first_vc4 + 4), 0) >> 4), 4'd5});
+      end
+    endfunction
+
+    // presets in the given vc-4, each before the member's h4
+    task preset_in_vc4(int members[$], longint vc4);
+      while (members.size() != 0) begin
+        int chosen = -1;
+        longint f;
+        int k;
+        foreach (members[i]) begin
+          stimulus.member_phase(members[i], f, k);
+          if (f > vc4 || f == vc4 && k > H4_INDEX - 100) begin
+            fail($sformatf("member %0d found no preset window in vc-4 %0d", members[i], vc4));
+            return;
+          end
+          if (f == vc4 && stimulus.preset_mfi(members[i]) >= 0) chosen = i;
+        end
+        if (chosen < 0) begin
+          @(posedge bus.reg_clk);
+          continue;
+        end
+        preset_frame[members[chosen]] = vc4;
+        preset_member(members[chosen], stimulus.mfi_of(members[chosen], vc4), stimulus.h4_sq[members[chosen]]);
+        members.delete(chosen);
+      end
+    endtask
+
+    task check_mfi2_match(int m);
+      bit [31:0] data;
+      wait_h4(m, first_vc4 + 4);
+      reg_read(member_address(m, MEMBER_ALARM), data);
+      if (data[0]) fail($sformatf("member %0d lost its lock after a wrong MFI1, an H4 whose MFI2 matched and another wrong MFI1", m));
+      check_member_lock(m);
+    endtask
+
     function void plan_line_reset();
       longint first;
       int saved[MEMBERS] = stimulus.delay;
@@ -1159,7 +1221,9 @@ package vcatrx_test_pkg;
       if (first_usable_vc4(broken, release_cycle + 4) != first) fail($sformatf("member %0d starts its multiframe elsewhere", broken));
       stimulus.broken_frame[broken] = first + 2;
       stimulus.broken_mfi1[broken] = 6;
-      stimulus.mfi0 = floor_mod(16 * 77 + 14 - first, MFI_MODULUS);
+      // MFI 0x4FE in vc-4 first, so that vc-4 first + 2 carries MFI2 0x50 at MFI1 0
+      stimulus.mfi0 = floor_mod(12'h4FE - first, MFI_MODULUS);
+      first_vc4 = first;
 
       // members 8 to 11 of one partition, one in each lane of its mfi tracker, also get a wrong preset
       for (int n = 0; n < 4 && wrong.size() == 1; n++) begin
@@ -1169,6 +1233,7 @@ package vcatrx_test_pkg;
         if (free) for (int m = 16 * n + 8; m < 16 * n + 12; m++) wrong.push_back(m);
       end
       if (wrong.size() != 5) fail("no partition is free for four wrong presets");
+      plan_mfi2_match();
 
       // the hunting members join the others until the line reset
       stimulus.delay = saved;
@@ -1222,7 +1287,7 @@ package vcatrx_test_pkg;
 
     task line_reset_case();
       int others[$];
-      for (int m = 0; m < MEMBERS; m++) if (!(m inside {hunting, wrong}) && m != broken) others.push_back(m);
+      for (int m = 0; m < MEMBERS; m++) if (!(m inside {hunting, wrong, mfi2_preset}) && m != broken) others.push_back(m);
       if (stimulus.cycle > release_cycle - 200) fail("the line reset comes too late for its planned frame start");
       while (stimulus.cycle < release_cycle - 78) @(posedge bus.line_clk);
       board.open_resync();
@@ -1242,6 +1307,7 @@ package vcatrx_test_pkg;
 
       preset_members(wrong, 5);
       preset_members(others);
+      preset_in_vc4(mfi2_preset, first_vc4 + 2);
       wait_line_alarms(wrong, 400.0, "wrong presets");
       reg_expect(STATUS, 32'h3, IDLE, "STATUS while members acquire");
       foreach (wrong[i]) check_hunting(wrong[i]);
@@ -1253,6 +1319,8 @@ package vcatrx_test_pkg;
         relocking.push_back(broken);
         preset_members(relocking);
       end
+      foreach (mfi2_locked[i]) check_mfi2_match(mfi2_locked[i]);
+      foreach (mfi2_preset[i]) check_mfi2_match(mfi2_preset[i]);
       wait_state(RUN, 300.0, "acquisition from h4");
       wait_frames(20, 100.0, "acquisition from h4");
       foreach (hunting[i]) check_member_status(hunting[i]);
