@@ -188,6 +188,7 @@ module vcatrx_tb;
   bit request_previous = 0;
   bit ack_previous = 0;
   logic [31:0] rdata_previous;
+  logic [48:0] words_previous;
 
   always @(posedge bus.reg_clk or negedge bus.reg_rst_n) begin
     if (!bus.reg_rst_n) begin
@@ -195,6 +196,9 @@ module vcatrx_tb;
       ack_previous = 0;
     end else begin
       if (bus.reg_req === 1'b1 && !request_previous) bus.request_cycle = bus.core_cycles;
+      if (bus.reg_req === 1'b1 && request_previous && {bus.reg_we, bus.reg_addr, bus.reg_wdata} !== words_previous)
+        fail("the bench changed reg_we, reg_addr or reg_wdata while reg_req was up");
+      words_previous = {bus.reg_we, bus.reg_addr, bus.reg_wdata};
       request_previous = (bus.reg_req === 1'b1);
       if (bus.reg_ack === 1'b1 && !ack_previous) begin
         bus.ack_rises++;

@@ -755,6 +755,114 @@ package vcatrx_test_pkg;
       // every member has passed at least one h4 since its preset
       for (int m = 0; m < MEMBERS; m++) check_member_lock(m);
       stop_and_count(1);
+      access_reset_sweep();
+    endtask
+
+    // A core reset during an access makes the register port repeat it after the reset, so a read
+    // returns a value after the reset and a write takes effect. Only a reset in the last three
+    // reg_clk cycles before reg_ack rises may come too late for the synchronizer, and the access
+    // may then count as performed before the reset: a read returns the value from before it, and
+    // the reset clears what a write wrote. The reset start steps through the handshake from before
+    // reg_req to after reg_ack, with pulses of 3 to 6 core cycles, in turn over a write of 777 to
+    // MAX_FRAME, a read of MAX_FRAME holding 777 (1600 after the reset) and a read of ID. Every
+    // access is acknowledged once, within 16 cycles of the core side leaving reset (its reset
+    // synchronizer, one reg_clk cycle, is added), and no read returns a value that the register did
+    // not hold.
+    localparam realtime ACCESS_SWEEP_STEP = 2.0;
+    localparam bit [31:0] ID_VALUE = 32'h5643_0002;
+    localparam bit [31:0] MAX_FRAME_WRITTEN = 777;
+    localparam bit [31:0] MAX_FRAME_RESET = 1600;
+
+    task access_reset_sweep();
+      string names[3] = '{"read of ID", "read of MAX_FRAME", "write of MAX_FRAME"};
+      bit [31:0] max_frame = 0;
+      int repeated[3] = '{default: 0};
+      int performed[3] = '{default: 0};
+      int late[3] = '{default: 0};
+      int trial = 0;
+      realtime reg_cycle;
+      @(posedge bus.reg_clk);
+      reg_cycle = $realtime;
+      @(posedge bus.reg_clk);
+      reg_cycle = $realtime - reg_cycle;
+      access_limit = 40;
+      for (realtime offset = -15.0; offset < 175.0; offset += ACCESS_SWEEP_STEP) begin
+        int kind = 2 - trial % 3;
+        realtime pulse = 29.5 + 4.7 * ((trial / 3) % 7);
+        realtime request_time;
+        realtime reset_time;
+        realtime release_time;
+        realtime ack_time = -1;
+        realtime from;
+        bit finished = 0;
+        bit acted_first;
+        bit [31:0] data;
+        bit [31:0] after_access;
+        string text;
+        trial++;
+        if (kind == 1 && max_frame != MAX_FRAME_WRITTEN) reg_write(MAX_FRAME, MAX_FRAME_WRITTEN);
+        fork
+          begin
+            @(posedge bus.reg_clk);
+            reg_access(kind == 2, kind == 0 ? ID : MAX_FRAME, MAX_FRAME_WRITTEN, data);
+            finished = 1;
+          end
+          begin
+            @(posedge bus.reg_clk);
+            request_time = $realtime + reg_cycle;
+            #(reg_cycle + offset);
+            bus.core_rst_n = 0;
+            reset_time = $realtime;
+            #(pulse);
+            release_core_reset();
+            release_time = $realtime;
+          end
+          begin
+            wait (bus.reg_ack === 1'b1 || finished);
+            if (bus.reg_ack === 1'b1) ack_time = $realtime;
+          end
+        join
+        text = $sformatf("%s with a core reset %0.1f ns after reg_req for %0.1f ns, reg_ack %0.1f ns after reg_req", names[kind],
+                         reset_time - request_time, pulse, ack_time - request_time);
+        if (ack_time < 0) continue;
+
+        // the outcome, as performed before the reset or after it
+        case (kind)
+          0: begin
+            if (data != ID_VALUE) fail($sformatf("ID reads %08x, %s", data, text));
+            continue;
+          end
+          1: begin
+            acted_first = (data == MAX_FRAME_WRITTEN);
+            if (data != MAX_FRAME_WRITTEN && data != MAX_FRAME_RESET)
+              fail($sformatf("MAX_FRAME reads %0d, a value it never held, %s", data, text));
+          end
+          default: begin
+            reg_read(MAX_FRAME, after_access);
+            max_frame = after_access;
+            acted_first = (after_access == MAX_FRAME_RESET);
+            if (after_access != MAX_FRAME_WRITTEN && after_access != MAX_FRAME_RESET)
+              fail($sformatf("MAX_FRAME reads %0d after a %s", after_access, text));
+          end
+        endcase
+        if (acted_first && reset_time < ack_time - 3.0 * reg_cycle)
+          fail($sformatf("%s acted before the reset, which came more than three cycles before reg_ack", text));
+        if (!acted_first && reset_time > ack_time)
+          fail($sformatf("%s acted after the reset, which came after reg_ack", text));
+        from = (reset_time < ack_time && release_time > request_time) ? release_time : request_time;
+        if (ack_time - from > 17.0 * reg_cycle)
+          fail($sformatf("%s: reg_ack more than 16 cycles after the core side could take the access", text));
+        if (!acted_first) repeated[kind]++;
+        else if (reset_time < ack_time) late[kind]++;
+        else performed[kind]++;
+      end
+      access_limit = 16;
+      for (int kind = 1; kind < 3; kind++) begin
+        $display("core resets across a %s: %0d repeated after the reset, %0d acted before a reset in the last cycles before reg_ack, %0d done before the reset",
+                 names[kind], repeated[kind], late[kind], performed[kind]);
+        if (repeated[kind] == 0 || performed[kind] == 0)
+          fail($sformatf("the core resets did not cross every part of the %s", names[kind]));
+      end
     endtask
 
     // stimulus cycle on the drop bus, a little after the edge that started it
