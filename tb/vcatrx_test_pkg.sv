@@ -1246,31 +1246,26 @@ package vcatrx_test_pkg;
     localparam int READBACK_MEMBER = 37;
     longint release_cycle;
 
-    // In vc-4 first + 2 the H4 at MFI1 0 is due to carry 5, the high nibble of MFI2 0x50. Two
-    // members locked since the line reset, and two preset in that vc-4 with its MFI, get MFI1 5
-    // there with the right H4[7:4], the right H4 after it, and MFI1 5 again in the vc-4 after
-    // that. The middle H4 completes the MFI2 0x50 from the nibble of the wrong H4 before it, so it
-    // matches and clears the mismatch count, and the members must stay locked without LOM. One
-    // member of each pair is in lane 0 or 3 of the mfi tracker, the other in lane 1 or 2.
+    // In vc-4 first + 2 the H4 at MFI1 0 is due to carry 5, the high nibble of MFI2 0x50. Every
+    // member locked since the line reset, and two members of lanes 1 and 2 of the mfi tracker
+    // preset in that vc-4 with its MFI, get MFI1 5 there with the right H4[7:4], the right H4
+    // after it, and MFI1 5 again in the vc-4 after that. The middle H4 completes the MFI2 0x50
+    // from the nibble of the wrong H4 before it, so it matches and clears the mismatch count, and
+    // the members must stay locked without LOM. The members that hunt, or get a wrong preset, keep
+    // their H4 bytes.
     longint first_vc4;
-    int mfi2_locked[$];
+    int mfi2_members[$];
     int mfi2_preset[$];
 
-    function int free_member(int lane, int taken[$]);
-      for (int m = 16 + lane; m < 16 + MEMBERS; m += 4)
-        if (!((m % MEMBERS) inside {taken})) return m % MEMBERS;
-      fail($sformatf("no member is free in lane %0d", lane));
-      return 0;
-    endfunction
-
     function void plan_mfi2_match();
-      int taken[$] = '{READBACK_MEMBER, broken, fast_member, slow_member};
-      taken = {taken, hunting, wrong};
-      for (int lane = 0; lane < 4; lane++) begin
-        int m = free_member(lane, taken);
-        taken.push_back(m);
-        if (lane == 0 || lane == 3) mfi2_locked.push_back(m);
-        else mfi2_preset.push_back(m);
+      for (int lane = 1; lane < 3; lane++) begin
+        int m = 16 + lane;
+        while (m inside {hunting, wrong, broken, READBACK_MEMBER} || m == fast_member) m += 4;
+        mfi2_preset.push_back(m);
+      end
+      for (int m = 0; m < MEMBERS; m++) begin
+        if (m inside {hunting, wrong} || m == broken) continue;
+        mfi2_members.push_back(m);
         stimulus.set_h4(m, first_vc4 + 2, {4'(stimulus.h4_byte(stimulus.mfi_of(m, first_vc4 + 2), 0) >> 4), 4'd5});
         stimulus.set_h4(m, first_vc4 + 4, {4'(stimulus.h4_byte(stimulus.mfi_of(m, first_vc4 + 4), 0) >> 4), 4'd5});
       end
@@ -1300,12 +1295,20 @@ package vcatrx_test_pkg;
       end
     endtask
 
-    task check_mfi2_match(int m);
+    task check_mfi2_match();
+      bit [15:0] expected[4] = '{default: 0};
       bit [31:0] data;
-      wait_h4(m, first_vc4 + 4);
-      reg_read(member_address(m, MEMBER_ALARM), data);
-      if (data[0]) fail($sformatf("member %0d lost its lock after a wrong MFI1, an H4 whose MFI2 matched and another wrong MFI1", m));
-      check_member_lock(m);
+      foreach (mfi2_members[i]) begin
+        wait_h4(mfi2_members[i], first_vc4 + 4);
+        expected[mfi2_members[i] / 16][mfi2_members[i] % 16] = 1;
+      end
+      for (int n = 0; n < 4; n++) begin
+        reg_read(line_alarm_address(n), data);
+        if (data[15:0] & expected[n])
+          fail($sformatf("LINE_ALARM of partition %0d holds LOM bits %04x of members with a wrong MFI1, an H4 whose MFI2 matched and another wrong MFI1",
+                         n, data[15:0] & expected[n]));
+      end
+      foreach (mfi2_preset[i]) check_member_lock(mfi2_preset[i]);
     endtask
 
     function void plan_line_reset();
@@ -1427,8 +1430,7 @@ package vcatrx_test_pkg;
         relocking.push_back(broken);
         preset_members(relocking);
       end
-      foreach (mfi2_locked[i]) check_mfi2_match(mfi2_locked[i]);
-      foreach (mfi2_preset[i]) check_mfi2_match(mfi2_preset[i]);
+      check_mfi2_match();
       wait_state(RUN, 300.0, "acquisition from h4");
       wait_frames(20, 100.0, "acquisition from h4");
       foreach (hunting[i]) check_member_status(hunting[i]);
