@@ -41,13 +41,20 @@ CI_OUT := $(BUILD)/ci
 SIGNOFF ?= signoff
 PLACEMENT_CHECK = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 CHECK_REPORTS=$(CI_OUT) openroad -exit -no_splash scripts/placement_checks.tcl
 
-.PHONY: ci ci-function ci-layout ci-early
+.PHONY: ci ci-function ci-function-top ci-function-line ci-layout ci-early
 
 ci: tools-present ci-function ci-layout ci-early
 
-ci-function:
+# The function checks of the two levels and the layout steps are independent, so .ci/run
+# runs them side by side.
+ci-function: ci-function-top ci-function-line
+
+ci-function-top:
 	@mkdir -p $(CI_OUT)
 	$(SIGNOFF) run signoff/vcatrx.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/vcatrx-function
+
+ci-function-line:
+	@mkdir -p $(CI_OUT)
 	$(SIGNOFF) run signoff/vcatrx_line.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/vcatrx_line-function
 
 ci-layout: synth place-line placement-check-line floorplan-check-line
