@@ -1273,13 +1273,19 @@ out, are described in Protocol models. The runs are named with
        replayed, and a ``line_rst_n`` in mid-traffic with a preset written
        right after it, members that reacquire from H4 alone, wrong presets
        (one member in each lane of one partition and one more), each of
-       which raises LOM and reads unlocked in HUNT, and a member without a
-       complete MFI2
+       which raises LOM and reads unlocked in HUNT, a member without a
+       complete MFI2, and in one frame at MFI2 0x50 a wrong MFI1 under the
+       right H4[7:4], the right H4 and a wrong MFI1 again on every member
+       locked since the line reset and on two just preset (no LOM)
    * - core_reset
      - ``core_rst_n`` during a register write (the write acts after the
        reset), a second core reset while the restarted group delivers with a
        read of ``OCTETS_GOOD`` in the first cycle after it (release 1.1), and
-       ``MEMBER_STATUS`` of all 64 members once the group delivers again
+       ``MEMBER_STATUS`` of all 64 members once the group delivers again,
+       then core resets every 2 ns from before ``reg_req`` to after
+       ``reg_ack`` across reads of ``ID`` and ``MAX_FRAME`` and writes of
+       ``MAX_FRAME`` (acknowledged once, acting after the reset or, in the
+       window before ``reg_ack``, before it, never a value not held)
    * - lom_sq
      - one member falls silent in the middle of a packet (overrun stop, then
        loss of multiframe), relocks with another member's SQ, then an SQ of
