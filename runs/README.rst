@@ -489,3 +489,58 @@ failing test, named in its record.
      - 0 router
      - 31 groups, 1,066 cells added (over the ceiling of 961); views: 0, 0 and 3 entries beyond 1%
      - ``spares-1-2``
+   * - release 1.3, partition laid out anew
+     - 9eb300c
+     - partition
+     - routed, views
+     - +0.457
+     - 0
+     - +0.068
+     - 0 (1,290 edges over the adjusted capacity, all with free tracks)
+     - 0 router
+     - 52% utilization
+     - ``release-1-3``
+   * - release 1.3, top laid out anew
+     - 9eb300c
+     - top
+     - routed
+     - -0.024
+     - -0.024
+     - +0.089
+     - 0 (14 edges over the adjusted capacity, all with free tracks)
+     - 0 router
+     - one late path (read pointer to ``hold_data[7]``); sign-off: one output at 302.7 fF
+     - ``release-1-3``
+   * - release 1.3, top with the repair on extracted routes
+     - 9a784c9
+     - top
+     - routed, repaired, views
+     - +0.521 (sign-off +0.462)
+     - 0
+     - +0.089
+     - 4 nets routed again
+     - 0 router
+     - 3 cells sized, none moved
+     - ``release-1-3``
+   * - closing run of release 1.3, partition
+     - 134b058, clean checkout
+     - partition
+     - make signoff, SIGNOFF PASS
+     - +0.422
+     - 0
+     - +0.036
+     - 0
+     - 0 router, 0 deck (1,351 s), LVS clean
+     - 22,926 cells, 51.8%, 20.24 mW
+     - ``release-1-3``
+   * - closing run of release 1.3, top
+     - 134b058, clean checkout
+     - top
+     - make signoff, SIGNOFF OPEN on the drop-port rows
+     - +0.462
+     - 0
+     - +0.089
+     - 0
+     - 0 router, 0 deck (5,295 s), LVS clean
+     - 25,657 cells, 106.87 mW; every own check passed
+     - ``release-1-3``
