@@ -159,65 +159,7 @@ The SRAMs' BIST ports are tied inactive, and ``A_DLY`` is tied to 1.
 Metal-only changes
 ------------------
 
-From release 1.2 on, each level holds groups of spare cells for changes in
-the metal layers alone: 31 groups in the partition and 45 in the top. Every
-logic cell, tree buffer and repeater lies within 200 um of a group's centre.
-A group holds these cells, named ``spare_GG_KIND_N`` with ``GG`` the group
-number:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 25 50
-
-   * - Kind
-     - Cell
-     - Use
-   * - ``flop_0``, ``flop_1``
-     - ``sg13g2_sdfrbp_1``
-     - scan flops with asynchronous reset, the level's most common flop
-   * - ``nand2_0`` to ``nand2_3``, ``nor2_0``, ``nor2_1``, ``aoi21_0``,
-       ``oai21_0``, ``inv_0``, ``inv_1``, ``xor2_0``, ``mux2_0``
-     - ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``, ``inv_1``,
-       ``xor2_1``, ``mux2_1``
-     - logic of the change
-   * - ``leaf_0``, ``leaf_1``
-     - ``sg13g2_buf_4``
-     - new clock or reset leaf, the strength of the trees' leaves
-   * - ``branch_0``
-     - ``sg13g2_buf_8``
-     - new reset branch, where the leaf and branch nets nearby are full
-   * - ``scan_inv_0``
-     - ``sg13g2_inv_1``
-     - scan-enable leaf, the kind of the inverting scan-enable leaves
-   * - ``delay_0``, ``delay_1`` (to ``delay_3`` near SRAM pins)
-     - ``sg13g2_dlygate4sd3_1``
-     - hold padding, about 0.25 ns needed at an SRAM input
-   * - ``diode_0``, ``diode_1``
-     - ``sg13g2_antennanp``
-     - antenna diodes for the change's longer nets
-   * - ``tielo_0`` to ``tielo_5``, ``tiehi_0``
-     - ``sg13g2_tielo``, ``sg13g2_tiehi``
-     - ties, on nets ``spare_GG_tielo_net_N`` and ``spare_GG_tiehi_net_0``
-
-Every input of a spare is on a tie net of its group, at most 8 pins a net:
-``RESET_B`` of the flops on the tiehi net, every other input, the flops'
-clocks included, on a tielo net. Outputs are open. Spares are ``dont_touch``
-and on no scan chain. A change disconnects the pins it needs from their tie
-net and connects them to released nets, so it routes new metal only. The
-scan, reset-tree and flat timing checks leave a spare flop out only while it
-is in this idle state, so a spare flop put to use must get a clock, a reset
-and a place in a chain.
-
-Most leaf and branch nets of the released reset trees already carry 8 loads,
-so a spare flop usually takes its reset through ``leaf_1`` from the nearest
-net up the tree with a free load, a level or more above its neighbours'
-leaves. A buffer in a reset tree must drive at least two loads, so
-``branch_0`` serves a change of more flops than one leaf takes. Clock
-leaves hang beside the leaf of a neighbouring register, on the net that
-drives that leaf, which keeps the new flops at the depth of the released
-ones. ``make spare-hookup`` lists, for each group, the nearest clock, reset
-and scan-enable tree nets at leaf depth with a free load and their distance
-(``build/spare_checks/hookup_LEVEL.csv``), and
-``doc/spares/`` holds that list as of release 1.2. ``make spares-trial``
-makes a practice change of two flops and five gates in one group of each
-level, hooked up this way, and ``make spares-trial-checks`` signs it off.
+Release 1.3 holds no spare cells, so a later change needs a functional ECO or
+a new layout. The spare groups of release 1.2, their hookup lists in
+``doc/spares/`` and the practice change that signs them off are built and
+described at commit 9313522.

@@ -435,12 +435,11 @@ exactly.
      - 5,674
      -
 
-Release 1.1 adds the unit ``octet_count`` at the top by a functional ECO on
-the released layout, and the figures above are those of release 1.0. The unit
-holds 71 flops: a first stage of 7 (the beat's byte count and two end flags),
-a packet byte accumulator of 16, a registered increment of 16 and the count of
-32, with one adder for the accumulator and one for the count. Its cells are
-not part of the tables.
+The figures above are those of release 1.0. The unit ``octet_count``, added
+in release 1.1, is not in them. It holds 71 flops: a first stage of 7 (the
+beat's byte count and two end flags), a packet byte accumulator of 16, a
+registered increment of 16 and the count of 32, with one adder for the
+accumulator and one for the count.
 
 The partition is large because most of its state is kept for each of its 16
 members, and each lane unit reaches any of the four members of its slice
