@@ -253,7 +253,7 @@ analysed again.
 CI, with the partition's coverage and mutants added, took 24 min 34 s on a clean checkout of
 134b058 with its steps in sequence, beside the sign-off runs. With the two levels' function
 checks and the layout steps side by side (``make -j3``), it took 11 min 3 s on 8e1a81b, beside
-the top's two sign-off runs.
+the top's two sign-off runs, and 9 min 18 s on 6173f62 with nothing else running.
 
 Not run or not checked: the earlier releases' levels (1.0 to 1.2) were not signed off again on
 these commits; they keep their recorded verdicts at commit 9313522.
