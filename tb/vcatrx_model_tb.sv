@@ -96,10 +96,7 @@ module vcatrx_model_tb;
     else if (board.errors == 0) $display("BENCH PASS");
   endtask
 
-  // The MFI2 compare of a model member in LOCK: a wrong MFI1 where MFI1 0 is due, with the right
-  // H4[7:4], then an H4 whose MFI2 completes from that nibble, then a wrong MFI1 again. The
-  // middle H4 matches and the member stays locked; with a wrong MFI2 there it is the third
-  // mismatch in a row and the member leaves LOCK.
+  // MFI2 compare of a model member in LOCK
   function automatic int h4_rule(byte unsigned middle);
     member_model member = new();
     member.locked = 1;

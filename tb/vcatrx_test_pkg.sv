@@ -758,16 +758,9 @@ package vcatrx_test_pkg;
       access_reset_sweep();
     endtask
 
-    // A core reset during an access makes the register port repeat it after the reset, so a read
-    // returns a value after the reset and a write takes effect. Only a reset in the last three
-    // reg_clk cycles before reg_ack rises may come too late for the synchronizer, and the access
-    // may then count as performed before the reset: a read returns the value from before it, and
-    // the reset clears what a write wrote. The reset start steps through the handshake from before
-    // reg_req to after reg_ack, with pulses of 3 to 6 core cycles, in turn over a write of 777 to
-    // MAX_FRAME, a read of MAX_FRAME holding 777 (1600 after the reset) and a read of ID. Every
-    // access is acknowledged once, within 16 cycles of the core side leaving reset (its reset
-    // synchronizer, one reg_clk cycle, is added), and no read returns a value that the register did
-    // not hold.
+    // core resets swept across register accesses
+    // An access must act after the reset, except that a reset in the last three reg_clk cycles
+    // before reg_ack may come too late for the synchronizer and find it already performed.
     localparam realtime ACCESS_SWEEP_STEP = 2.0;
     localparam bit [31:0] ID_VALUE = 32'h5643_0002;
     localparam bit [31:0] MAX_FRAME_WRITTEN = 777;
@@ -1246,13 +1239,9 @@ package vcatrx_test_pkg;
     localparam int READBACK_MEMBER = 37;
     longint release_cycle;
 
-    // In vc-4 first + 2 the H4 at MFI1 0 is due to carry 5, the high nibble of MFI2 0x50. Every
-    // member locked since the line reset, and two members of lanes 1 and 2 of the mfi tracker
-    // preset in that vc-4 with its MFI, get MFI1 5 there with the right H4[7:4], the right H4
-    // after it, and MFI1 5 again in the vc-4 after that. The middle H4 completes the MFI2 0x50
-    // from the nibble of the wrong H4 before it, so it matches and clears the mismatch count, and
-    // the members must stay locked without LOM. The members that hunt, or get a wrong preset, keep
-    // their H4 bytes.
+    // wrong MFI1 around a matching MFI2
+    // The H4 between two wrong ones completes MFI2 0x50 from the first one's nibble, so it
+    // matches and the members stay locked without LOM.
     longint first_vc4;
     int mfi2_members[$];
     int mfi2_preset[$];
