@@ -24,17 +24,18 @@ foreach name $corners {
 }
 report_stage 7_repair_before
 
-# cells as routed
+# cell masters as routed
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] in $fill_cells} {
     continue
   }
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
 # Repair on the routed wires sizes cells and adds buffers only, for the load and slew limits and
-# then for setup, and leaves the clock tree as it is. Filler is taken out first so that a larger cell or a buffer finds room beside its place.
+# then for setup, and leaves the clock tree as it is. Filler is taken out first, so that a larger
+# cell or a buffer finds room beside its place.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] in $fill_cells} {
     odb::dbInst_destroy $inst
@@ -48,7 +49,7 @@ repair_timing -setup -setup_margin $routed_eco_setup_margin -sequence {size buff
 set changed {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
   }
 }
