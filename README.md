@@ -62,7 +62,7 @@ The clean checkout lies outside the project's folder, so `lock` had no locked co
 there (not applicable); `signoff lock` in the project passes. The later commit 8e1ac40 widens the
 MFI2 check of the testbench after the partition's first mutant draw, and the function checks of
 both levels ran again on it with the same build (all pass). Later commits change documents,
-records, the pictures, the CI targets and comments of the testbench only.
+records, the pictures, the CI targets and comments of the testbench, and tidy the top's repair stage, which then rebuilt the same routed DEF (SHA-256 `170ce2fc...`).
 
 The design is therefore **not signed off**: the top stays open on the two rows of
 `signoff/pending`, both faults of the sign-off command.
