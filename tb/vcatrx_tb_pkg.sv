@@ -150,6 +150,7 @@ package vcatrx_tb_pkg;
     int oversize_permille = 0;
     int empty_permille = 0;
     int pair_permille = 0;
+    int tiny_permille = 0;
     int oversize_min = 300;
     int oversize_max = 700;
     bit dense_escapes = 0;
@@ -230,6 +231,17 @@ package vcatrx_tb_pkg;
       if (pick < limit) begin
         put_frame(13 + random_value(48), 0, 0);
         put_frame(1 + random_value(3), 1, 0);
+        return;
+      end
+      // frames of one or two data bytes, three of them aborted, so that one destuffer word often
+      // holds two or three whole frames
+      limit += tiny_permille;
+      if (pick < limit) begin
+        put_frame(1, 0, 0);
+        put_frame(1 + random_value(2), 0, 1);
+        put_frame(1, 0, 1);
+        put_frame(1 + random_value(2), 0, 1);
+        put_frame(1, 0, 0);
         return;
       end
       limit += runt_permille;

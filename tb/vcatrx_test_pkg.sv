@@ -1529,6 +1529,7 @@ package vcatrx_test_pkg;
       int low;
       int high;
       int oversize;
+      int aborted;
       bit [31:0] data;
       realtime clears_until;
       configure(10, 150);
@@ -1591,11 +1592,24 @@ package vcatrx_test_pkg;
       else
         $display("OCTETS_GOOD kept the increment of %0d clearing writes in the cycle of an increment", clears_met);
 
+      // groups of five frames of one or two data bytes, the middle three aborted, among frames of
+      // 100 and 150 bytes: one destuffer word then often holds two or three whole frames, each
+      // delivered as a beat of its own and checked byte by byte (an aborted one as a prefix)
+      aborted = board.delivered[ABORT];
+      stream.good_lengths = '{100, 150};
+      stream.tiny_permille = 300;
+      wait_us(10.0);
+
       // MAX_FRAME 2 takes effect over a stretch of flags, so that no frame straddles the change,
       // and then frames of 5 to 10 bytes are either delivered or oversize within one word
       stream.empty_permille = 1000;
+      stream.tiny_permille = 0;
       wait_us(1.0);
-      wait_drained(100.0, "the line rate frames");
+      wait_drained(100.0, "the frames of one or two bytes");
+      if (board.delivered[ABORT] - aborted < 60)
+        fail($sformatf("only %0d aborted frames of one or two bytes delivered", board.delivered[ABORT] - aborted));
+      else
+        $display("%0d aborted frames of one or two bytes delivered", board.delivered[ABORT] - aborted);
       octets_clear();
       board.good_octets = 0;
       reg_write(MAX_FRAME, 2);
