@@ -1299,7 +1299,10 @@ out, are described in Protocol models. The runs are named with
    * - hdlc
      - dense escapes across word and member boundaries, FCS errors, aborts,
        runts, empty frames and oversize frames at ``MAX_FRAME`` 200, then
-       back-to-back short frames at line rate, then ``MAX_FRAME`` 2 with
+       back-to-back short frames at line rate, then groups of five frames of
+       one or two data bytes, the middle three aborted, among frames of 100
+       and 150 bytes (one destuffer word holds two or three whole frames, and
+       at least 60 aborted frames must be delivered), then ``MAX_FRAME`` 2 with
        frames of 5 to 10 bytes that are delivered or cut inside one word.
        From release 1.1, ``OCTETS_GOOD`` is read after the frames in error
        and the stalls inside packets, cleared and read back repeatedly among
