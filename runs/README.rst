@@ -544,3 +544,25 @@ failing test, named in its record.
      - 0 router, 0 deck (5,295 s), LVS clean
      - 25,657 cells, 106.87 mW; every own check passed
      - ``release-1-3``
+   * - function checks after the short-frame test, partition
+     - 78d170e, netlists of the 2980053 closing run
+     - partition
+     - lock, design, bench, gatesim, coverage, mutants: all pass
+     - not judged
+     - not judged
+     - not judged
+     -
+     -
+     - coverage 100%, 99.1%; mutants 26 of 30, 17 of 20
+     - ``hdlc-short-frames``
+   * - function checks after the short-frame test, top
+     - 78d170e, netlists of the 2980053 closing run
+     - top
+     - lock, design, bench, gatesim, coverage, mutants: all pass
+     - not judged
+     - not judged
+     - not judged
+     -
+     -
+     - coverage 99.5%, 99.0%; mutants 26 of 30, 16 of 20
+     - ``hdlc-short-frames``
