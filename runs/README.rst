@@ -544,6 +544,28 @@ failing test, named in its record.
      - 0 router, 0 deck (5,295 s), LVS clean
      - 25,657 cells, 106.87 mW; every own check passed
      - ``release-1-3``
+   * - closing run again, partition
+     - 2980053, clean checkout
+     - partition
+     - make signoff, SIGNOFF PASS
+     - +0.422
+     - 0
+     - +0.036
+     - 0
+     - 0 router, 0 deck (1,358 s), LVS clean
+     - 22,926 cells, 51.8%, 20.24 mW
+     - ``hdlc-short-frames``
+   * - closing run again, top
+     - 2980053, clean checkout
+     - top
+     - make signoff, SIGNOFF OPEN on the drop-port rows
+     - +0.462
+     - 0
+     - +0.089
+     - 0
+     - 0 router, 0 deck (4,838 s), LVS clean
+     - 25,657 cells, 106.87 mW; every own check passed
+     - ``hdlc-short-frames``
    * - function checks after the short-frame test, partition
      - 78d170e, netlists of the 2980053 closing run
      - partition

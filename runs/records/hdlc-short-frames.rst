@@ -88,3 +88,31 @@ third whole frame of a word. As ``mutants-2`` states, that frame is always abort
 so its ``tuser`` is 1 anyway: two aborted frames of one byte and a good frame of five bytes take
 13 line bytes with their four flags. No output shows that fault. The bench ran 22.8 s of simulation for the seven runs at the top, and
 25.9 s at the partition.
+
+Closing run on commit 2980053
+-----------------------------
+
+``make -j4 signoff`` ran on a clean checkout of commit 2980053 in a folder beside the project's,
+so that ``lock`` had the locked copy to compare: exit 0 after 6,503 s (108 minutes). The build
+rebuilt the top's routed DEF of the run on commit 134b058 (SHA-256 ``170ce2fc...``), and every
+figure of the partition and the top, and of the own checks, came out as in that run; only the
+DRC times differ. The function checks above read its netlists.
+
+.. code-block:: text
+
+   signoff-line: pass in 1362 s
+   signoff-top: pass in 4845 s
+   SIGNOFF PASS vcatrx_line: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF OPEN vcatrx (not signed off): 29 passed; open: parasitics, electrical; not applicable: frozen, rebuilt, faults
+   PASS  drc          3 of 3 items passed, 4838 s
+   OPEN  parasitics   0 of 3 items passed, 143 s
+           fail slow_1p08V_125C: 164 of 37982 loaded nets have no or partial parasitics (unrouted or open?): drop0_c1, ...
+   OPEN  electrical   18 of 19 items passed, 146 s
+           fail port_buffers: 164 ports meet logic with no buffer or pad between: drop0_c1, ...
+
+The two open checks are the drop-port ``tool:`` rows of ``signoff/pending``, tried again with
+signoff 1.6d: the same 164 nets and ports miss. Top: setup +0.462 ns, hold +0.089 ns, 25,657
+cells, 106.87 mW. Partition: setup +0.422 ns, hold +0.036 ns, DRC 0 in 1,358 s, 20.24 mW. Every
+own step passed (rate check, flat timing with setup +0.457 ns and hold +0.009 ns in shift at the
+fast corner, port skew, IR sum 0.823 and 0.906 mV, current density, scan flush, reset check,
+sky130 comparison, kits, drop buffers, reset trees, floorplan).

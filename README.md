@@ -38,6 +38,13 @@ the RTL before its mend. The record is `runs/records/release-1-3.rst`. The RTL w
 commit 096a086 (STAGE_DEPTH 2); the changes since are the octet count folded in from the release
 1.1 patch (commit f06d3d2) and the two mends (commit 9eb300c).
 
+The hdlc run of the testbench also sends frames that share a destuffer word: groups of frames of
+one or two data bytes, three of each group aborted, so that one 12-byte word holds two or three
+whole frames, each delivered as a beat of its own and checked byte by byte (commit 7ad44c1). No
+earlier run sent two whole frames in one word, and a fault in `axis_output` that takes the second
+such beat from the first frame's start passed every test; it fails the hdlc run now, as does the
+like fault of the third beat (record `runs/records/hdlc-short-frames.rst`). The RTL is unchanged.
+
 Release 1.3 has no spare cells. The functional ECO of release 1.1, the spare cells of release
 1.2 and its readiness trial are no longer part of the build, CI or `make signoff`: their patches,
 stages, make includes and sign-off configurations stay in the tree (`eco/`, `flow/eco/`,
@@ -47,22 +54,25 @@ stages, make includes and sign-off configurations stay in the tree (`eco/`, `flo
 9313522, the last commit whose build holds them. The placement and routing procedures of
 `flow/eco/placement.tcl` also serve the top's repair on extracted routes in release 1.3.
 
-One `make -j4 signoff` ran end to end on a clean checkout of commit 134b058 (record
-`runs/records/release-1-3.rst`, 121 minutes, exit 0). Every step passed, and its verdicts are:
+One `make -j4 signoff` ran end to end on a clean checkout of commit 2980053 inside the project's
+folder (record `runs/records/hdlc-short-frames.rst`, 108 minutes, exit 0). It rebuilt the
+same routed DEF of the top as the run on commit 134b058 (SHA-256 `170ce2fc...`, record
+`runs/records/release-1-3.rst`), and every step passed:
 
-- `vcatrx_line`: **SIGNOFF PASS**, every check of the whole run passed (DRC 0 in 1,351 s).
-- `vcatrx`: **SIGNOFF OPEN** with 28 checks passed, open only on `parasitics` and `electrical`,
-  whose misses are the two `tool:` rows of `signoff/pending` below. DRC (0 violations, 5,295 s),
-  LVS, `levels`, `mutants` and `record` pass.
+- `vcatrx_line`: **SIGNOFF PASS**, every check of the whole run passed, `lock` too (DRC 0 in
+  1,358 s).
+- `vcatrx`: **SIGNOFF OPEN** with 29 checks passed, open only on `parasitics` and `electrical`,
+  whose misses are the two `tool:` rows of `signoff/pending` below, tried again with signoff
+  1.6d and the same misses. DRC (0 violations, 4,838 s), LVS, `lock`, `levels`, `mutants` and
+  `record` pass.
 - Every own check passed: the rate check, flat timing and port skew, IR sum and current density,
   scan flush, the four-state reset check, the sky130 comparison, the kit checks, the drop-port
   buffers, the reset trees and the placement and floorplan checks.
 
-The clean checkout lies outside the project's folder, so `lock` had no locked copy to compare
-there (not applicable); `signoff lock` in the project passes. The later commit 8e1ac40 widens the
-MFI2 check of the testbench after the partition's first mutant draw, and the function checks of
-both levels ran again on it with the same build (all pass). Later commits change documents,
-records, the pictures, the CI targets and comments of the testbench, and tidy the top's repair stage, which then rebuilt the same routed DEF (SHA-256 `170ce2fc...`).
+Commits after 2980053 change the testbench's hdlc run (the short frames above), the
+specification's row for it, records and this file. The function checks of both levels (`lock`,
+`design`, `bench`, `gatesim`, `coverage`, `mutants`) ran on commit 78d170e with the netlists of
+that run, and all passed.
 
 The design is therefore **not signed off**: the top stays open on the two rows of
 `signoff/pending`, both faults of the sign-off command.
@@ -72,6 +82,12 @@ The design is therefore **not signed off**: the top stays open on the two rows o
   edge, it finds no buffer and no wire. `make drop-buffers` stands in for both and passes.
 
 Known weaknesses, not mended:
+
+- The testbench does not see the destuffer's word boundaries, so it cannot count the words that
+  held two or three whole frames: that they occur is shown by the two faults of
+  `runs/records/hdlc-short-frames.rst` failing the hdlc run, not by a check inside the run. No
+  run sends an oversize tail behind a whole frame in one word, which needs `MAX_FRAME` of 3 or
+  less.
 
 - Detailed routing took 0.8 ns from a read-pointer path of the output queue beyond what global
   routing foretold, and repair on global routes reached only +0.778 ns of the 1.5 ns that it aims
@@ -114,9 +130,9 @@ Known weaknesses, not mended:
 ## Targets and results
 
 "partition" and "top" in the last column are the whole sign-off runs of the two levels in the
-`make -j4 signoff` run of commit 134b058 on a clean checkout, and the make targets named there
-ran as its steps. "Function checks at 8e1ac40" are `--only lock,design,bench,gatesim,coverage,mutants`
-runs of both levels on that commit's testbench, with the same build.
+`make -j4 signoff` run of commit 2980053 on a clean checkout, and the make targets named there
+ran as its steps. "Function checks at 78d170e" are `--only lock,design,bench,gatesim,coverage,mutants`
+runs of both levels on that commit's testbench, with the netlists of that run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -127,18 +143,18 @@ runs of both levels on that commit's testbench, with the same build.
 | flat timing, both levels, slow and fast, func and shift | >= 0 | setup +0.457 ns, hold +0.009 ns (shift, fast) | `make flat-timing` |
 | port skew at the port registers | 0.5 ns (func), 1.2 ns (shift) | worst 0.141 ns (func) and 0.233 ns (shift) from the mean | `make port-skew` |
 | recovery and removal, partition | >= 0 | recovery +6.092 ns (slow), removal +0.702 ns (fast) | partition |
-| DRC, LVS (partition) | 0, clean | 0 (1,351 s), clean | partition |
-| DRC, LVS (top) | 0, clean | 0 (5,295 s), clean | top |
+| DRC, LVS (partition) | 0, clean | 0 (1,358 s), clean | partition |
+| DRC, LVS (top) | 0, clean | 0 (4,838 s), clean | top |
 | reset distribution | trees, fanout <= 8 | top core reset: 3,261 pins behind 7 buffers each; no chain after a branch | `make reset-tree` |
 | static IR drop, both levels added | <= 36 mV a rail | 0.823 mV (VDD), 0.906 mV (VSS) | `make ir-sum` |
 | DC current density | <= the technology LEF's | worst 0.117 of its limit (Metal1 of the partition) | `make current-density` |
 | power, bench activity | | partition 20.24 mW; top 106.87 mW with the four partitions | partition, top |
 | rate into the destuffer, backlogged | 12 bytes a cycle | 12.000000 at STAGE_DEPTH 1, 2 and 3 | `scripts/rate_check.sh` |
 | request to destuffer input | <= 6 cycles | 5 cycles, held by an RTL assertion | bench (every run) |
-| bench run time | < 40 s | 18.0 s of simulation for seven runs | partition |
-| coverage, lines and branches | >= 90% | 100% and 99.1% (partition); 99.1% and 98.5% (top) | function checks at 8e1ac40 |
-| mutants, all and control (top) | >= 85% and 70% | 86.7% (26 of 30) and 80% (16 of 20) | function checks at 8e1ac40 |
-| mutants, all and control (partition) | >= 85% and 70% | 86.7% (26 of 30) and 85% (17 of 20) | function checks at 8e1ac40 |
+| bench run time | < 40 s | 25.9 s (partition) and 22.8 s (top) of simulation for seven runs | function checks at 78d170e |
+| coverage, lines and branches | >= 90% | 100% and 99.1% (partition); 99.5% and 99.0% (top) | function checks at 78d170e |
+| mutants, all and control (top) | >= 85% and 70% | 86.7% (26 of 30) and 80% (16 of 20) | function checks at 78d170e |
+| mutants, all and control (partition) | >= 85% and 70% | 86.7% (26 of 30) and 85% (17 of 20) | function checks at 78d170e |
 | scan shift through every chain | 10 chains | 10 pass, 28,193 scan flops, all on chains | `make scan-flush` |
 | no control output unknown after reset | none | none, RTL and routed netlists of both levels | `make reset-check` |
 | sky130 reference packets | byte for byte | 170 packets, 59,938 bytes, identical in RTL, IHP and sky130 netlists | `make sky130-compare` |
