@@ -166,7 +166,7 @@ runs of both levels on that commit's testbench, with the netlists of that run.
 | partition die | 2,300,000 to 2,400,000 um2 | 1251.36 x 1878.66 um (2,350,880 um2) | partition |
 | top die | 12,800,000 to 13,500,000 um2 | 5065.44 x 2638.44 um (13,364,860 um2), aspect 0.521 | top |
 | channels, keep-out | <= 20 um, 250 x 250 um | 20.00 um, 250 x 250 um at (3544.08, 1878.66), empty | floorplan check |
-| CI on a clean checkout | about 20 minutes | 9 min 18 s at 6173f62 (11 min 3 s at 8e1a81b beside two sign-off runs of the top) | `bash .ci/run` |
+| CI on a clean checkout | about 20 minutes | 8 min 54 s at 80f7475 with an empty HOME (9 min 18 s at 6173f62) | `bash .ci/run` |
 
 ## Earlier releases
 
@@ -190,7 +190,7 @@ sky130A kits under `$PDK_ROOT`. Every result goes to `build/`.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` on a clean checkout (9 minutes at 6173f62) |
+| `bash .ci/run` | the test command: `make ci` on a clean checkout (9 minutes at 80f7475) |
 | `make ci` | the function checks of both levels with coverage and mutants (`lock`, `design`, `bench`, `coverage`, `mutants`), synthesis, placement of the partition with its placement and floorplan checks and equivalence, and early sign-off of the placed partition and the synthesized top |
 | `make -j4 signoff` | everything from a clean checkout: synthesis, layout of both levels to GDS and the hand-off views, then the whole sign-off runs of both levels, the rate check and every own check side by side, each into `build/signoff/steps/` |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both levels in `build/handoff/` |
