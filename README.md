@@ -54,8 +54,8 @@ stages, make includes and sign-off configurations stay in the tree (`eco/`, `flo
 9313522, the last commit whose build holds them. The placement and routing procedures of
 `flow/eco/placement.tcl` also serve the top's repair on extracted routes in release 1.3.
 
-One `make -j4 signoff` ran end to end on a clean checkout of commit 2980053 inside the project's
-folder (record `runs/records/hdlc-short-frames.rst`, 108 minutes, exit 0). It rebuilt the
+One `make -j4 signoff` ran end to end on a clean checkout of commit 2980053, placed where `lock`
+finds the locked limits (record `runs/records/hdlc-short-frames.rst`, 108 minutes, exit 0). It rebuilt the
 same routed DEF of the top as the run on commit 134b058 (SHA-256 `170ce2fc...`, record
 `runs/records/release-1-3.rst`), and every step passed:
 
@@ -88,7 +88,6 @@ Known weaknesses, not mended:
   `runs/records/hdlc-short-frames.rst` failing the hdlc run, not by a check inside the run. No
   run sends an oversize tail behind a whole frame in one word, which needs `MAX_FRAME` of 3 or
   less.
-
 - Detailed routing took 0.8 ns from a read-pointer path of the output queue beyond what global
   routing foretold, and repair on global routes reached only +0.778 ns of the 1.5 ns that it aims
   to keep in hand there. The top's repair on extracted routes (`flow/top/routed_repair.tcl`)
@@ -103,7 +102,7 @@ Known weaknesses, not mended:
   shared by every pin and pass the reset-tree check.
 - The static IR drop is judged with the supply ideal at every supply pin of a level, as no
   package or chip grid is known.
-- The new tests have limits of their own, listed in the record: a write performed before a core
+- The tests of the two mends have limits of their own, listed in `runs/records/release-1-3.rst`: a write performed before a core
   reset and cleared by it looks at the ports like one never performed, each access kind meets
   `reg_ack` at one phase of the two clocks, the group is not yet running during the MFI2 check,
   and on the RTL before the mend that check compared against the nibble's reset value rather than
