@@ -53,10 +53,19 @@ run also fails the like fault of the third slot (line 173, ``desc_start[2]`` rea
 match the ABORT frame sent (2 bytes 6e0f ...)``; the bench before did not send three whole frames in
 a word either.
 
+The count of aborted frames fails on its own when the phase sends no groups (``tiny_permille``
+set to 0 in a copy of the testbench, the RTL unchanged):
+
+.. code-block:: text
+
+   BENCH FAIL 160022317 ns: only 0 aborted frames of one or two bytes delivered
+
 Limits: the bench does not see the word boundaries, so it cannot count how many words held two or
 three whole frames; that the case occurs is shown by the fault runs above, not by a check of the
 run. The run sends no oversize tail behind a whole frame in one word, which needs ``MAX_FRAME``
-of 3 or less.
+of 3 or less. The scoreboard takes any prefix of an aborted frame, as a frame cut by a stop may
+deliver fewer bytes; a design that dropped the second byte of a two-byte aborted frame lying
+wholly in one word, where the receiver holds every byte, would pass.
 
 Function checks
 ---------------

@@ -87,7 +87,8 @@ Known weaknesses, not mended:
   held two or three whole frames: that they occur is shown by the two faults of
   `runs/records/hdlc-short-frames.rst` failing the hdlc run, not by a check inside the run. No
   run sends an oversize tail behind a whole frame in one word, which needs `MAX_FRAME` of 3 or
-  less.
+  less. The scoreboard takes any prefix of an aborted frame, so a two-byte aborted frame that
+  lies wholly in one word and lost its second byte would pass.
 - Detailed routing took 0.8 ns from a read-pointer path of the output queue beyond what global
   routing foretold, and repair on global routes reached only +0.778 ns of the 1.5 ns that it aims
   to keep in hand there. The top's repair on extracted routes (`flow/top/routed_repair.tcl`)
